@@ -28,7 +28,7 @@ fi
 # Run the stage and record its time
 logs=build/flow/logs
 mkdir -p "$logs" "$(dirname "$output")"
-rm -f "$stamp"
+rm -f "$stamp" "$output"
 echo "$stage: running, log in $logs/$stage.log"
 start=$(date +%s)
 "$@" > "$logs/$stage.log" 2>&1 || {
@@ -37,6 +37,11 @@ start=$(date +%s)
   exit 1
 }
 seconds=$(( $(date +%s) - start ))
+# A command that ends without writing its output has not built the stage
+if [ ! -s "$output" ]; then
+  echo "$stage: FAILED, the command wrote no $output"
+  exit 1
+fi
 echo "$digest" > "$stamp"
 echo "$stage $seconds" >> "$logs/times.txt"
 echo "$stage: finished in $seconds s"

@@ -1,5 +1,5 @@
-Scan shift and reset X checks
-=============================
+Own checks
+==========
 
 Two of the project's own checks were run at commit 44f3f64 (``FIFO_DEPTH``
 4). The scan shift simulation loads and unloads every scan chain of a stitched
@@ -212,3 +212,158 @@ Not checked
   only. An unknown inside the block that no output shows is not reported. In
   the RTL, Icarus takes the ``else`` branch of an ``if`` on an unknown
   condition, which can hide an unknown that a netlist would show.
+
+Clock and ECO reports
+---------------------
+
+The clock report (``scripts/clock_report.tcl``, ``make clock-report``) gives
+the rising-edge insertion delay of every register and SRAM clock pin, by clock,
+corner and branch. The ECO report (``scripts/eco_report.tcl``,
+``make eco-report``) applies the ECO revision's limits, 60 ps of hold
+uncertainty at ff_n40C_1v95 and a 0.8 ns transition, and sets what they flag
+against a budget of 3% of the instances, fill and taps aside. It counts the
+driver of every net over the transition limit (the port for a net driven from
+a port) and the instance of every failing hold endpoint, each once. A fix can
+need more than one instance, so the count is a lower bound.
+
+Both reports print a line per step and stop with ``clock report: FAILED:`` or
+``eco report: FAILED:``, the reason and exit status 1 on any of these:
+
+* a database or a named SPEF that is not there, or a SPEF folder without one
+  of the two corners,
+* a constraint warning or an unclocked pin in the constraint check that every
+  flow script runs when it opens a database,
+* a message from the SPEF reader, or a SPEF net that the database lacks,
+* a register that neither clock reaches, or a clock pin with no arrival,
+* a line of the transition report that does not parse, a pin count that
+  differs from the tool's own count, or a worst hold slack that differs from
+  the tool's ``worst_slack`` by more than 1 ps,
+* no SRAM or no register pins on a clock, and no instances.
+
+The ECO report also exits with status 1 when the flagged instances exceed the
+budget, after its verdict line. The body of each script runs under ``catch``
+and ends in ``exit 1`` on an error, because some openroad versions return 0
+from ``-exit`` after a Tcl error. The 26Q2 build used here returns 1 either
+way.
+
+The SPEF reader cannot find nets whose names hold an escaped slash. Sign-off's
+SPEFs of run 7 name 28 such nets, the ``booth_digit$func$...`` nets of the
+four ingress units, which synthesis named after the RTL source path. Both
+reports count them, print the count and leave them without parasitics. The
+flow's own SPEF and the ECO report's own extraction name none.
+
+Both reports were run on the run 7 database (the final database of
+``full_pass.rst``) with 4 threads. The clock report read the flow's SPEF of
+that run::
+
+  make clock-report CLOCK_SPEF=<run 7>/flow/final/ruian_scb.spef THREADS=4
+
+  clock report: clk_sample, 8634 register clock pins
+  clock report: clk_fabric, 294 register clock pins
+  clk_sample registers ss_100C_1v60    8634    4.695    4.975    5.612    0.917
+  clk_sample sram      ss_100C_1v60      20    4.683    4.933    5.077    0.394
+  clk_fabric registers ss_100C_1v60     294    3.061    3.279    3.342    0.281
+  clk_sample SRAM pins against the registers' mean at ss_100C_1v60: -0.292 to +0.102 ns
+  CLOCK REPORT DONE: 8928 register and 20 SRAM clock pins, a clock arrives at every one
+
+The ECO report was run once on sign-off's per-corner SPEFs and once with its
+own extraction::
+
+  make eco-report ECO_SPEF_DIR=<run 7>/signoff_full/parasitics THREADS=4
+  make eco-report THREADS=4
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 10 12 12 10 16
+
+   * - Parasitics
+     - Pins over 0.8 ns
+     - Nets
+     - Hold endpoints failing
+     - Worst hold ns
+     - Flagged
+     - Verdict
+   * - sign-off SPEFs
+     - 3,318
+     - 551
+     - 10
+     - -0.036
+     - 561
+     - within 2,252
+   * - ``rcx_patterns.rules``
+     - 2,446
+     - 392
+     - 12
+     - -0.029
+     - 404
+     - within 2,252
+
+The extraction run gives the 392 nets and 12 hold endpoints of
+``full_pass.rst``, but flags 404 instances where that record has 399. Five of
+the nets are driven from input ports (``clk_fabric``, ``haddr[6]``,
+``haddr[10]``, ``hwrite`` and ``ing3_llr[32]``), and the earlier script counted
+no driver for them. Sign-off extracts the slow corner with the kit's maximum
+OpenRCX rules, and its SPEFs put 159 more nets over the limit.
+
+Two make targets build a faulted input from ``CLOCK_DB`` or ``ECO_DB`` under
+``build/checks/faults``, run the report on it through
+``tests/faults/expect_failure.sh``, and pass only if the report exits non-zero
+with a failure message that names the fault:
+
+* ``make clock-report-fault`` takes ``u_column_2/u_bank_low/u_macro/clk1`` off
+  its net, then ``u_arbiter/launch_context[171]$_DFF_P_/CLK``, with
+  ``tests/faults/open_clock_pin.tcl``, and names a SPEF that is not there.
+* ``make eco-report-fault`` names a SPEF folder that holds only the slow
+  corner, then sets the 7,124 buffers and inverters outside the clock tree to
+  size 1 with ``tests/faults/shrink_buffers.tcl`` and reads the unchanged
+  sign-off SPEFs.
+
+Both targets passed, in 55 s and 83 s, each run of the report failing with
+exit status 1::
+
+  make clock-report-fault CLOCK_SPEF=<run 7>/flow/final/ruian_scb.spef THREADS=4
+  make eco-report-fault ECO_SPEF_DIR=<run 7>/signoff_full/parasitics THREADS=4
+
+  clock report: FAILED: constraints: check_setup is not clean
+  Warning: There is 1 unclocked register/latch pin.
+    u_column_2/u_bank_low/u_macro/clk1
+  clock report: FAILED: no file build/checks/faults/absent.spef
+  eco report: FAILED: no file build/checks/faults/spef_slow_only/ff_n40C_1v95.spef
+  eco report: 51254 pins over the limit on 6375 nets
+  ECO REPORT OVER BUDGET: 6382 instances flagged against a budget of 2252 (8.50% of the design)
+  eco report: FAILED: 6382 instances flagged, over the budget of 2252
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Input
+     - Good
+     - Bad
+   * - SRAM clock pin
+     - 20 SRAM pins with arrivals, pass
+     - ``clk1`` of column 2's north bank unclocked, fail in 23 s
+   * - Register clock pin
+     - 8,928 register pins with arrivals, pass
+     - one pin unclocked, fail in 23 s
+   * - Clock report SPEF
+     - read, pass in 54 s
+     - absent, fail in 0 s
+   * - ECO report SPEF folder
+     - both corners, pass in 66 s
+     - fast corner absent, fail in 0 s
+   * - ECO budget
+     - 561 of 2,252 flagged
+     - 6,382 of 2,252 flagged, fail in 73 s
+
+Not checked:
+
+* Both clock pin faults were stopped by the constraint check on opening the
+  database, before the report's own checks for a register that neither clock
+  reaches and for a clock pin without an arrival. Those two checks were not
+  seen failing.
+* The ECO report's checks on an unparsed transition line, on the pin count and
+  on the worst hold slack, and both reports' check on the SPEF reader's
+  messages, were not run on a bad input.
+* The budget fault went over on transitions alone, with 7 hold endpoints
+  failing. No hold fault was built.

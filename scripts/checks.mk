@@ -1,4 +1,4 @@
-# Own checks: scan shift and reset X check
+# Own checks: scan shift, reset X check, clock and ECO reports
 
 CHECKS := build/checks
 SCAN_DB ?= $(STAGES)/6_stitch.odb
@@ -22,3 +22,39 @@ endif
 # Check the outputs for unknowns after each reset
 x-check:
 	scripts/x_check.sh $(X_CHECK_RTL)
+
+# Report faults: each report must fail on a bad input
+FAULTS := $(CHECKS)/faults
+EXPECT_FAILURE := tests/faults/expect_failure.sh
+FAULT_REGISTER := u_arbiter/launch_context[171]$$_DFF_P_/CLK
+
+.PHONY: clock-report-fault eco-report-fault
+
+# Open one SRAM and one register clock pin, then name a SPEF that is not there
+clock-report-fault:
+	mkdir -p $(FAULTS)
+	FAULT_DB=$(CLOCK_DB) FAULT_OUT=$(FAULTS)/sram_clock_open.odb $(OPENROAD) tests/faults/open_clock_pin.tcl
+	$(EXPECT_FAILURE) clock_report_sram_pin 'u_column_2/u_bank_low/u_macro/clk1' \
+	  env CLOCK_DB=$(FAULTS)/sram_clock_open.odb CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_REPORT=$(FAULTS)/clock_report_sram_pin.txt \
+	  $(OPENROAD) scripts/clock_report.tcl
+	FAULT_DB=$(CLOCK_DB) FAULT_OUT=$(FAULTS)/register_clock_open.odb FAULT_PIN='$(FAULT_REGISTER)' \
+	  $(OPENROAD) tests/faults/open_clock_pin.tcl
+	$(EXPECT_FAILURE) clock_report_register_pin 'u_arbiter/launch_context\[171\]' \
+	  env CLOCK_DB=$(FAULTS)/register_clock_open.odb CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_REPORT=$(FAULTS)/clock_report_register_pin.txt \
+	  $(OPENROAD) scripts/clock_report.tcl
+	rm -f $(FAULTS)/absent.spef
+	$(EXPECT_FAILURE) clock_report_spef 'no file .*absent\.spef' \
+	  env CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(FAULTS)/absent.spef $(OPENROAD) scripts/clock_report.tcl
+
+# Name a SPEF folder without the fast corner, then shrink the data buffers.
+# The slow corner's file is left empty, because the report stops before reading it.
+eco-report-fault:
+	mkdir -p $(FAULTS)/spef_slow_only
+	rm -f $(FAULTS)/spef_slow_only/*.spef
+	touch $(FAULTS)/spef_slow_only/ss_100C_1v60.spef
+	$(EXPECT_FAILURE) eco_report_spef 'no file .*ff_n40C_1v95\.spef' \
+	  env ECO_DB=$(ECO_DB) ECO_SPEF_DIR=$(FAULTS)/spef_slow_only $(OPENROAD) scripts/eco_report.tcl
+	FAULT_DB=$(ECO_DB) FAULT_OUT=$(FAULTS)/small_buffers.odb $(OPENROAD) tests/faults/shrink_buffers.tcl
+	$(EXPECT_FAILURE) eco_report_buffers 'over the budget' \
+	  env ECO_DB=$(FAULTS)/small_buffers.odb ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_REPORT=$(FAULTS)/eco_report_buffers.txt \
+	  $(OPENROAD) scripts/eco_report.tcl
