@@ -177,10 +177,11 @@ Hand-off views
    * - ``ruian_scb.spef``
      - parasitics of the routed design
    * - ``ruian_scb.sdc``
-     - the functional constraints as the flow read them
+     - the functional constraints without the port drivers
 
-The timing models are written with the block's own port drivers in the
-constraints, so their input arcs include a ``sky130_fd_sc_hd__buf_4`` driver.
+The timing models and the constraints in the hand-off are written without
+the block's own port drivers (``set_driving_cell``), so the input arcs start at
+the port and your top-level drivers are timed once.
 Timing in the models that passes through the SRAM macros rests on the macro's
 typical-only Liberty view, so treat it as an estimate. The constraints of the
 shift mode are ``constraints/mode_shift.sdc`` with the common clock and port

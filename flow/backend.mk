@@ -5,7 +5,7 @@ SRAM_GDS := $(SRAM_KIT)/gds/$(SRAM).gds
 CELL_GDS := $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds
 SIGNOFF_CONFIG ?= signoff/ruian_scb.toml
 
-.PHONY: cts route final gds handoff clock-report eco-report congestion-picture signoff
+.PHONY: cts route eco final gds handoff clock-report eco-report congestion-picture signoff
 
 # Clock tree, then timing repair with the tree's latencies
 cts: place
@@ -15,11 +15,28 @@ cts: place
 # Global route with antenna repair, then detailed route
 route: cts
 	$(STAGE) global_route $(STAGES)/11_global_route.odb flow/global_route.tcl $(TIMED) $(STAGES)/10_cts_repair.odb -- $(OPENROAD) flow/global_route.tcl
-	$(STAGE) detail_route $(STAGES)/12_detail_route.odb flow/detail_route.tcl $(TIMED) $(STAGES)/11_global_route.odb -- $(OPENROAD) flow/detail_route.tcl
+	$(STAGE) detail_route $(STAGES)/12_detail_route.odb flow/detail_route.tcl flow/antenna.tcl $(TIMED) $(STAGES)/11_global_route.odb -- $(OPENROAD) flow/detail_route.tcl
+
+# ECO on the routed design, twice: extraction at the slow and fast corners,
+# then transition, setup and hold repair and an incremental route
+ECO_ROUNDS := 13_eco:12_detail_route 14_eco:13_eco
+
+eco: route
+	for round in $(ECO_ROUNDS); do \
+	  output=$${round%%:*}; input=$${round##*:}; \
+	  for corner in $(CORNERS); do \
+	    EXTRACT_DB=$(STAGES)/$$input.odb EXTRACT_CORNER=$$corner EXTRACT_SPEF=$(BUILD)/eco/$$input/$$corner.spef \
+	    $(STAGE) extract_$${input}_$$corner $(BUILD)/eco/$$input/$$corner.spef flow/extract.tcl $(FLOW) $(STAGES)/$$input.odb -- \
+	      $(OPENROAD) flow/extract.tcl || exit 1; \
+	  done; \
+	  ECO_INPUT=$(STAGES)/$$input.odb ECO_OUTPUT=$(STAGES)/$$output.odb ECO_SPEF_DIR=$(BUILD)/eco/$$input \
+	  $(STAGE) $$output $(STAGES)/$$output.odb flow/eco.tcl flow/antenna.tcl $(TIMED) $(STAGES)/$$input.odb \
+	    $(foreach corner,$(CORNERS),$(BUILD)/eco/$$input/$(corner).spef) -- $(OPENROAD) flow/eco.tcl || exit 1; \
+	done
 
 # Fill, final checks and the hand-off database, DEF and netlist
-final: route
-	$(STAGE) finish $(FINAL)/ruian_scb.odb flow/finish.tcl $(TIMED) $(STAGES)/12_detail_route.odb -- $(OPENROAD) flow/finish.tcl
+final: eco
+	$(STAGE) finish $(FINAL)/ruian_scb.odb flow/finish.tcl $(TIMED) $(STAGES)/14_eco.odb -- $(OPENROAD) flow/finish.tcl
 
 # Layout, streamed from the final DEF with the SRAM and cell layouts
 gds: final
@@ -29,11 +46,12 @@ gds: final
 	  -rd gds_files="$(CELL_GDS) $(SRAM_GDS)" -rd tech_file=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt -r flow/stream_gds.py
 
 # Reports
-CLOCK_DB ?= $(STAGES)/10_cts_repair.odb
+CLOCK_DB ?= $(FINAL)/ruian_scb.odb
+CLOCK_SPEF ?= $(FINAL)/ruian_scb.spef
 ECO_DB ?= $(FINAL)/ruian_scb.odb
 
 clock-report:
-	CLOCK_DB=$(CLOCK_DB) $(OPENROAD) scripts/clock_report.tcl
+	CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) $(OPENROAD) scripts/clock_report.tcl
 
 eco-report:
 	ECO_DB=$(ECO_DB) $(OPENROAD) scripts/eco_report.tcl

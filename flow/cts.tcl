@@ -70,16 +70,18 @@ trunk_buffer clock_drop $drop_x $spine_y $drop_net $trunk_net
 
 # Feed the taps from the die centre: the west pair, the middle column and the
 # east pair. Each column has a tap for its registers and SRAMs and a tap for
-# its clock gates, so that each can be delayed on its own.
+# its clock gates, so that each can be delayed on its own. Each branch has its
+# own driver at the centre, because one buffer driving all three wires breaks
+# the ECO revision's 0.8 ns transition limit, and the tree is frozen there.
 set centre_x [lindex $column_x 2]
-set centre_net [new_net clk_sample_centre]
-trunk_buffer clock_centre $centre_x $spine_y $trunk_net $centre_net
 set branches {west {0 1} middle {2} east {3 4}}
 set tap_nets {}
 set branch_nets {}
 foreach {branch columns} $branches {
   set xs [lmap column $columns {lindex $column_x $column}]
   set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set centre_net [new_net clk_sample_centre_$branch]
+  trunk_buffer clock_centre_$branch $centre_x $spine_y $trunk_net $centre_net
   set branch_net [new_net clk_sample_$branch]
   trunk_buffer clock_$branch $x $spine_y $centre_net $branch_net
   foreach column $columns {
@@ -90,9 +92,26 @@ foreach {branch columns} $branches {
   }
 }
 
+# Drive each gated clock from the strongest gate of the family. Synthesis maps
+# the gate to sdlclkp_1, whose output gave 185 ps at the typical corner on
+# small gated groups that the tree builder leaves unbuffered (run 7), against
+# the 150 ps clock-pin limit.
+set gate_master sky130_fd_sc_hd__sdlclkp_4
+set strong_gate [$db findMaster $gate_master]
+set upsized 0
+foreach inst [$block getInsts] {
+  if {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]] &&
+      [[$inst getMaster] getName] ne $gate_master} {
+    if {![$inst swapMaster $strong_gate]} {
+      error "cts: [$inst getName] cannot take $gate_master"
+    }
+    incr upsized
+  }
+}
+puts "cts: $upsized clock gates upsized to $gate_master"
+
 # Move every register to the tap of its column, and every clock gate to the
 # column's gate tap, which is made where a column has gates
-set gate_master sky130_fd_sc_hd__sdlclkp_1
 set gate_tap_nets {}
 set counts {}
 foreach iterm $sinks {
@@ -236,7 +255,7 @@ proc clock_sinks {net} {
       if {$output ne "NULL"} {
         lappend sinks {*}[clock_sinks $output]
       }
-    } elseif {$master ne "sky130_fd_sc_hd__sdlclkp_1"} {
+    } elseif {$master ne $::gate_master} {
       lappend sinks [timer_pin $iterm]
     }
   }
@@ -264,7 +283,7 @@ proc balance_groups {} {
   set fabric [[$block findBTerm clk_fabric] getNet]
   dict set groups "clk_fabric" [list clk_fabric "" {} [clock_sinks $fabric]]
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__sdlclkp_1"} continue
+    if {[[$inst getMaster] getName] ne $::gate_master} continue
     set clock [expr {[string match u_regs/u_fabric/* [$inst getName]] ? "clk_fabric" : "clk_sample"}]
     dict set groups [$inst getName] [list $clock [timer_pin [$inst findITerm CLK]] [$inst getLocation] \
       [clock_sinks [[$inst findITerm GCLK] getNet]]]

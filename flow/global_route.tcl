@@ -42,21 +42,51 @@ proc report_slack {label} {
 estimate_parasitics -global_routing
 report_slack "routed"
 
-# Repair transitions and hold again on the routed wires, and route the new cells
+# Legalise the cells that a repair added or moved, and route their nets again
+proc place_and_route_changes {} {
+  global place_padding congestion
+  global_route -start_incremental
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $place_padding -right $place_padding
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $congestion
+  estimate_parasitics -global_routing
+}
+
+# Repair transitions, then setup, then hold, on the routed wires. The
+# capacitance margin covers what extraction adds to the router's estimate: an
+# SRAM output met its 27.6 fF limit here and read 35 fF in run 7's sign-off.
+# Setup is repaired here because the paths that met after the tree lost up to
+# 1.3 ns to the routed wires in run 7, which no hold repair gives back.
 set slew_margin 35
-set hold_margin 0.05
-global_route -start_incremental
-repair_design -slew_margin $slew_margin
+set cap_margin 25
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+place_and_route_changes
+report_slack "after transition repair"
+repair_timing -setup -skip_last_gasp -setup_margin 0.15
+place_and_route_changes
+report_slack "after setup repair"
+set hold_margin 0.1
 repair_timing -hold -hold_margin $hold_margin
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $place_padding -right $place_padding
-detailed_placement
-global_route -end_incremental -congestion_report_file $congestion
-estimate_parasitics -global_routing
-report_slack "after hold repair"
+place_and_route_changes
+report_slack "after repair"
 
 # Protect the gates, the SRAM inputs among them, with diodes where a net breaks the antenna ratio
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 connect_supplies
+
+# Repair the transitions that the diodes' load breaks. The timer takes
+# placement estimates here, because a repair on routed parasitics stops with
+# EST-0104 once antenna repair has run, and the router is told of the changes
+# from the start instead. The diodes can leave a few tiles over capacity,
+# which the detailed router resolves, so this last pass lists them and goes on.
+estimate_parasitics -placement
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $place_padding -right $place_padding
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion
+estimate_parasitics -global_routing
+report_slack "after antenna repair"
 check_placement -verbose
 check_antennas -report_file $build/reports/global_route_antennas.txt
 

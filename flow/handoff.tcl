@@ -18,6 +18,19 @@ if {$corner eq "tt_025C_1v80"} {
   read_liberty -corner $corner $views/${sram}__$corner.lib
 }
 exclude_cells
+# Leave the port drivers out of the views. write_timing_model counts the
+# driving cell into every input arc, and the top has drivers of its own.
+set constraints $handoff/constraints_$corner
+file mkdir $constraints
+foreach file [glob constraints/*.sdc] {
+  set in [open $file]
+  set text [read $in]
+  close $in
+  set out [open $constraints/[file tail $file] w]
+  puts -nonewline $out [regsub -all -line {^\s*set_driving_cell\s.*$} $text ""]
+  close $out
+}
+set ::env(SCB_CONSTRAINTS) $constraints
 read_sdc flow/ruian_scb.sdc
 read_spef $build/final/ruian_scb.spef
 

@@ -1,0 +1,321 @@
+# ECO on the routed design: transition, setup and hold repair on extracted
+# parasitics, then legalisation of the changed cells and an incremental route
+
+source flow/common.tcl
+source flow/antenna.tcl
+set ::clock_tree_built 1
+set input $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
+set spef_dir $::env(ECO_SPEF_DIR)
+open_stage $input
+set_routing_layers -signal $min_layer-$max_layer -clock met3-$max_layer
+set block [ord::get_db_block]
+puts "eco: $input to $output"
+
+foreach corner $corners {
+  read_spef -corner $corner $spef_dir/$corner.spef
+}
+
+proc report_slack {label} {
+  foreach corner {ss_100C_1v60 ff_n40C_1v95} {
+    puts [format "eco: %s, %s setup WNS %.3f ns TNS %.1f ns, hold WHS %.3f ns TNS %.3f ns" $label $corner \
+      [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
+      [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+  }
+}
+proc count_violators {label} {
+  tee -quiet -variable text {report_check_types -max_slew -max_capacitance -violators}
+  set count [llength [lsearch -all -regexp [split $text "\n"] {\(VIOLATED\)|VIOLATED$}]]
+  puts "eco: $label, $count transition and capacitance violators"
+}
+report_slack "extracted"
+count_violators "extracted"
+
+# Note each cell's master and connections, to tell the cells that the repair
+# adds, resizes or reconnects from the rest
+proc signature {inst} {
+  set pins [[$inst getMaster] getName]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { lappend pins [[$iterm getMTerm] getName]=[$net getName] }
+  }
+  return $pins
+}
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [signature $inst]
+}
+
+# Upsize the driver of each net over its transition or capacitance limit.
+# The repair commands would buffer such nets, but a net that they add has no
+# extracted parasitics, and run 8's first ECO left a clkbuf_1 driving 1.3 mm.
+proc upsize_drivers {} {
+  global block dont_use
+  tee -quiet -variable text {report_check_types -max_slew -max_capacitance -violators -no_line_splits}
+  set drivers {}
+  set ::full_drivers {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^\s*(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+\(VIOLATED\)$} $line -> name]} continue
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "eco: no pin $name from the limit report"
+    }
+    set timer_net [get_nets -of_objects $pin]
+    set net [sta::sta_to_db_net $timer_net]
+    if {[$net getSigType] eq "CLOCK"} continue
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { dict set drivers [[$other getInst] getName] [list $other $net $timer_net] }
+    }
+  }
+  set upsized 0
+  dict for {name record} $drivers {
+    lassign $record driver net
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_)(\d+)$} $master -> family size]} {
+      puts "eco: no larger size of $master for $name"
+      dict set ::full_drivers $name $record
+      continue
+    }
+    set best ""
+    foreach candidate [get_lib_cells */${family}*] {
+      set cell [get_name $candidate]
+      if {![regexp "^[string map {. \\.} $family](\\d+)\$" $cell -> other] || $other <= $size} continue
+      set excluded 0
+      foreach pattern $dont_use {
+        if {[string match $pattern $cell]} { set excluded 1 }
+      }
+      if {$excluded} continue
+      if {$best eq "" || $other < $best_size} {
+        set best $cell
+        set best_size $other
+      }
+    }
+    if {$best eq ""} {
+      puts "eco: no larger size of $master for $name"
+      dict set ::full_drivers $name $record
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster $best]
+    incr upsized
+  }
+  puts "eco: [dict size $drivers] drivers of nets over a limit, $upsized upsized"
+  return $upsized
+}
+
+# Split clock leaves whose far sinks switch slowly. A gated group spread over
+# 700 um gave 188 ps at tt against the 150 ps clock-pin limit (run 8). The far
+# sinks on each side of the leaf buffer move to a buffer of their own at their
+# centre, fed from the leaf buffer's input, so that they stay at its depth.
+proc centre {iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] ok x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+proc split_clock_leaves {limit reach} {
+  global block
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+  set leaves {}
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $limit} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+    dict set leaves [[$iterm getNet] getName] [$iterm getNet]
+  }
+  set added 0
+  dict for {name net} $leaves {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match sky130_fd_sc_hd__clkbuf_* [[$driver getMaster] getName]]} {
+      puts "eco: clock net $name has no clock buffer driver, left"
+      continue
+    }
+    lassign [[$driver findITerm X] getAvgXY] ok driver_x driver_y
+    set groups {}
+    set near 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [$iterm getAvgXY] ok x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) <= $reach * $dbu} {
+        incr near
+        continue
+      }
+      dict lappend groups [expr {$x < $driver_x ? "west" : "east"}] $iterm
+    }
+
+    # Move the leaf buffer to its largest group where no sink is near it
+    if {!$near} {
+      set largest ""
+      dict for {side sinks} $groups {
+        if {$largest eq "" || [llength $sinks] > [llength [dict get $groups $largest]]} { set largest $side }
+      }
+      lassign [centre [dict get $groups $largest]] x y
+      $driver setLocation $x $y
+      $driver setPlacementStatus PLACED
+      lappend ::moved $driver
+      lappend ::split_nets $net
+      puts "eco: [$driver getName] moved to its [llength [dict get $groups $largest]] $largest sinks"
+      dict unset groups $largest
+    }
+    dict for {side sinks} $groups {
+      incr added
+      set index $added
+      while {[$block findInst clock_leaf_split_$index] ne "NULL"} { incr index }
+      set buffer [odb::dbInst_create $block $master clock_leaf_split_$index]
+      lassign [centre $sinks] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set leaf_net [odb::dbNet_create $block clock_leaf_split_net_$index]
+      $leaf_net setSigType CLOCK
+      [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+      [$buffer findITerm X] connect $leaf_net
+      foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $leaf_net
+      }
+      lappend ::split_nets $net
+      puts "eco: [llength $sinks] sinks of $name, $side of [$driver getName], moved to clock_leaf_split_$index"
+    }
+  }
+  puts "eco: [dict size $leaves] clock leaves over $limit ns, $added buffers added"
+}
+
+global_route -start_incremental
+
+# Take the typical corner's 150 ps limit as 0.23 ns at the slow corner
+set split_nets {}
+set moved {}
+split_clock_leaves 0.23 150
+foreach pass {1 2 3} {
+  if {![upsize_drivers]} break
+}
+
+# Split each net whose driver is already the largest with a buffer halfway
+# to its loads. The next round's extraction times the two halves.
+set split 0
+dict for {name record} $full_drivers {
+  lassign $record driver net timer_net
+  if {[[[$driver getInst] getMaster] isBlock]} {
+    puts "eco: $name is a macro, its net [$net getName] is left"
+    continue
+  }
+  lassign [$driver getAvgXY] ok driver_x driver_y
+  set load_x 0
+  set load_y 0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] ok x y
+    incr load_x $x
+    incr load_y $y
+    incr loads
+  }
+  if {!$loads} continue
+  set dbu [$block getDbUnitsPerMicron]
+  set x [expr {($driver_x + $load_x / $loads) / 2.0 / $dbu}]
+  set y [expr {($driver_y + $load_y / $loads) / 2.0 / $dbu}]
+  incr split
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net $timer_net -location [list $x $y] \
+    -buffer_name eco_split_$split -net_name eco_split_net_$split
+  puts [format "eco: %s split by eco_split_%d at (%.1f, %.1f)" [$net getName] $split $x $y]
+}
+count_violators "after upsizing and splitting"
+report_slack "after upsizing and splitting"
+
+# Repair setup by sizing, and hold with buffers beside the loads. Pin swaps
+# are left out, because they change no master, and a missed swap would leave
+# the old wires on the swapped pins.
+repair_timing -setup -skip_buffering -skip_gate_cloning -skip_pin_swap -setup_margin 0.05
+report_slack "after setup repair"
+repair_timing -hold -hold_margin 0.05
+report_slack "after hold repair"
+
+# Legalise only the new and resized cells: the rest are locked meanwhile
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [signature $inst] &&
+      [lsearch -exact $moved $inst] < 0} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+set removed 0
+dict for {name record} $before {
+  if {[$block findInst $name] eq "NULL"} { incr removed }
+}
+puts "eco: [llength $changed] cells added, resized, moved or reconnected, $removed removed"
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $place_padding -right $place_padding
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Take up the wires of every net on a changed cell, so that the router
+# connects their pins again
+set nets {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set nets [$net getName] $net
+  }
+}
+foreach net $split_nets {
+  dict set nets [$net getName] $net
+}
+dict for {name net} $nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [dict size $nets] nets to route again"
+connect_supplies
+global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
+
+file mkdir $build/reports
+set violations $build/reports/eco_drc.rpt
+set route_args [list -output_drc $violations -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+
+# Antennas on the rerouted nets, as in detailed routing
+set rounds 0
+set antenna_report $build/reports/eco_antennas.txt
+while {[check_antennas -report_file $antenna_report] && $rounds < 4} {
+  incr rounds
+  puts "eco: antenna round $rounds"
+  if {![repair_antennas sky130_fd_sc_hd__diode_2]} {
+    if {![add_diodes_at_violations $antenna_report]} break
+    detailed_placement
+  }
+  connect_supplies
+  detailed_route {*}$route_args
+}
+
+set markers 0
+if {[file exists $violations]} {
+  set report [open $violations]
+  foreach line [split [read $report] "\n"] {
+    if {[string match "violation type:*" [string trim $line]]} { incr markers }
+  }
+  close $report
+}
+puts "eco: $markers routing violations, places in $violations"
+
+connect_supplies
+save_stage $output
