@@ -367,3 +367,57 @@ Not checked:
   messages, were not run on a bad input.
 * The budget fault went over on transitions alone, with 7 hold endpoints
   failing. No hold fault was built.
+
+Run 10
+------
+
+Every own check was run on the final database of run 10
+(``second_full_pass.rst``, commit 1cc0a29) by the steps that ``make signoff``
+takes after the sign-off command, on 4 threads:
+
+* ``make scan-shift`` on ``build/flow/final/ruian_scb.v`` with the stitch
+  stage's listing: all eight chains shift correctly (``SCAN SHIFT PASS``).
+* ``make x-check``: no control output is unknown after any reset
+  (``X CHECK PASS``).
+* ``make clock-report`` with the flow's final SPEF::
+
+    clk_sample registers ss_100C_1v60    8634    4.171    4.483    4.817    0.646
+    clk_sample registers ff_n40C_1v95    8634    1.513    1.623    1.733    0.221
+    clk_sample sram      ss_100C_1v60      20    4.222    4.495    4.711    0.489
+    clk_sample sram      ff_n40C_1v95      20    1.539    1.647    1.741    0.201
+    clk_fabric registers ss_100C_1v60     294    3.193    3.250    3.350    0.157
+    clk_fabric registers ff_n40C_1v95     294    1.069    1.123    1.186    0.117
+    clk_sample SRAM pins against the registers' mean at ss_100C_1v60: -0.261 to +0.228 ns
+    clk_sample SRAM pins against the registers' mean at ff_n40C_1v95: -0.084 to +0.117 ns
+
+* ``make eco-report`` with its own extraction::
+
+    pins over the transition limit                     1854
+    nets over the transition limit                      309
+    worst transition, ns                              1.080
+    hold endpoints failing                                0
+    worst hold slack, ns                              0.011
+    instances in the design, fill and taps aside      74290
+    ECO REPORT WITHIN BUDGET: 309 instances flagged against a budget of 2228 (0.42% of the design)
+
+The same report on sign-off's SPEFs
+(``make eco-report ECO_SPEF_DIR=build/signoff_full/parasitics``) flagged 436
+nets over 0.8 ns (2,773 pins, worst 1.140 ns), no failing hold endpoint and a
+worst hold slack of +0.037 ns, with 28 ``booth_digit`` nets left without
+parasitics. The report applies no OCV derate, and sign-off does (5%).
+
+``make eco-report-fault`` was run again on run 10 with the changed report
+and passed: the report failed on the missing fast-corner SPEF, and on the
+shrunk buffers with ``ECO REPORT OVER BUDGET: 6404 instances flagged against
+a budget of 2228``. Run first without a SPEF folder, the shrunk-buffer case
+stopped on ``STA-1670`` from the SPEF reader instead, because the report's
+own extraction found wires that no longer reach the smaller pins. It failed,
+but not for the fault under test, so the target now reads sign-off's SPEFs
+(``build/signoff_full/parasitics``) by default.
+
+The ECO report now prints the worst hold slack even when no endpoint fails,
+next to the worst negative slack that it printed before. Sign-off's own hold
+slack at ff_n40C_1v95 was +0.038 ns with 40 ps of uncertainty, which leaves
+about +0.018 ns at the ECO revision's 60 ps. The ECO revision's main work is
+therefore the 309 to 436 nets over 0.8 ns, with hold buffers only where its
+own changes cost hold.

@@ -48,6 +48,10 @@ clock-report-fault:
 
 # Name a SPEF folder without the fast corner, then shrink the data buffers.
 # The slow corner's file is left empty, because the report stops before reading it.
+# The shrunk database keeps sign-off's SPEFs, since its own extraction would
+# find wires that no longer reach the smaller pins.
+FAULT_SPEF_DIR ?= build/signoff_full/parasitics
+
 eco-report-fault:
 	mkdir -p $(FAULTS)/spef_slow_only
 	rm -f $(FAULTS)/spef_slow_only/*.spef
@@ -56,5 +60,5 @@ eco-report-fault:
 	  env ECO_DB=$(ECO_DB) ECO_SPEF_DIR=$(FAULTS)/spef_slow_only $(OPENROAD) scripts/eco_report.tcl
 	FAULT_DB=$(ECO_DB) FAULT_OUT=$(FAULTS)/small_buffers.odb $(OPENROAD) tests/faults/shrink_buffers.tcl
 	$(EXPECT_FAILURE) eco_report_buffers 'over the budget' \
-	  env ECO_DB=$(FAULTS)/small_buffers.odb ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_REPORT=$(FAULTS)/eco_report_buffers.txt \
+	  env ECO_DB=$(FAULTS)/small_buffers.odb ECO_SPEF_DIR=$(FAULT_SPEF_DIR) ECO_REPORT=$(FAULTS)/eco_report_buffers.txt \
 	  $(OPENROAD) scripts/eco_report.tcl
