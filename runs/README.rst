@@ -3,7 +3,7 @@ Runs
 
 Each row is one run of the flow on the RTL at the commit named. Setup is at
 ss_100C_1v60 and hold at ff_n40C_1v95, both with ideal clocks up to
-placement, and from the sign-off command's extraction for run 7. Synthesis runs
+placement, and from the sign-off command's extraction for runs 7 to 10. Synthesis runs
 are timed without wires, placement runs with placement parasitics. Area is the
 design area of cells, taps and SRAMs unless the row says otherwise.
 
@@ -17,6 +17,9 @@ run what                           RTL     stage reached             WNS ns     
 5   placement, cells excluded      caf4a5b detailed placement        -10.968     -27,689.5   +0.071      not routed not run 3,554,343
 6   placement, FIFO head, depth 4  3b89ec9 detailed placement        +0.036      0.0         +0.095      not routed not run 3,473,635
 7   back end of run 6, sign-off    3b89ec9 GDS, sign-off             -1.782      -51.88      -0.006      0          0 (router) 3,550,781
+8   port buffers, revised back end 3b89ec9 GDS, sign-off             -2.883      -2.944      +0.039      0          0 (deck)   3,549,430
+9   run 8 with the sizing ECO      3b89ec9 GDS, sign-off PASS        +0.095      0.0         +0.038      0          0 (deck)   3,549,251
+10  run 9 rebuilt from 1cc0a29     3b89ec9 GDS, sign-off PASS        +0.095      0.0         +0.038      0          0 (deck)   3,549,251
 === ============================== ======= ========================= =========== =========== =========== ========== ======= ===============
 
 Records
@@ -32,9 +35,14 @@ Records
   placement target after the FIFO head fix, FIFO_DEPTH 4 and setup repair.
 * ``floorplan_check_fault.rst``: the floorplan and scan check failing on a
   turned SRAM.
-* ``own_checks.rst``: the scan shift simulation and the reset X check.
+* ``own_checks.rst``: the scan shift simulation, the reset X check, and the
+  clock and ECO reports, each seen failing on a deliberate fault.
 * ``full_pass.rst``: run 7, the first full pass of this RTL to GDS and its
   sign-off results.
+* ``second_full_pass.rst``: runs 8 to 10, the second full pass with the port
+  buffers, the revised tree and repair, and the ECO stage on extracted
+  parasitics.
+* ``rtl_freeze.rst``: the RTL freeze at commit 3b89ec9.
 * ``backend_first_pass.rst``: the back end brought up on run 5.
 * ``backend_second_pass.rst``: a second pass on run 5 with split clock leaves
   and port buffers, which fixed clock-pin slew but broke port skew and hold;

@@ -151,17 +151,20 @@ to 770 um, such as the leaf of ``u_ingress_2/active_clock``, a
 Changes for the next pass
 -------------------------
 
-* ``flow/global_route.tcl`` repairs transitions and hold on the routed wires
-  after antenna repair, with ``global_route -start_incremental`` around the
-  repairs.
+* ``flow/global_route.tcl`` repairs transitions and hold on the routed wires,
+  then antennas, and then the transitions that the diodes break. A repair on
+  routed parasitics after ``repair_antennas`` stops with ``EST-0104
+  inconsistent parasitics state``, so that last repair times on placement
+  estimates, inside ``global_route -start_incremental`` and
+  ``-end_incremental``. In a scratch trial of this order with two antenna
+  rounds, 121 pins were still over 1.2 ns after it, against 3,391 here.
 * ``flow/cts_repair.tcl`` and ``flow/global_route.tcl`` repair transitions to
   35% under the 1.2 ns limit, for the ECO revision's 0.8 ns.
 * ``flow/detail_route.tcl`` allows six antenna rounds instead of four.
-* ``flow/cts_repair.tcl`` buffers every data port (``buffer_ports``).
-* ``flow/cts.tcl`` splits each leaf net wider than 150 um by copying its
-  buffer beside the far sinks, moves a leaf buffer left far from its sinks to
-  them, places each SRAM clock buffer at most 300 um from its pin, and delays
-  every group to the latest group of its clock.
+* Splitting the clock tree's wide leaf nets was tried in a second pass on
+  this placement, and is kept out for now (see the record of that pass).
+
+The missing port buffers are added by the placement repair stage.
 
 Not run in this pass: setup repair. DRC, LVS and IR drop were run only
 inside the sign-off run.

@@ -9,8 +9,8 @@ and feeds three branch buffers (columns 0 and 1, column 2, columns 3 and 4)
 with one tap buffer for each column. The tree builder then built every tap
 net, each gated net and ``clk_fabric`` with ``clock_tree_synthesis -clk_nets``.
 The 20 SRAM clock pins were taken off before the tree and hung after it on
-their column's tree, each through its own buffer beside the nearest leaf
-buffer.
+their column's tree, each through its own buffer fed from the net above the
+nearest leaf buffer.
 
 First tree
 ----------
@@ -29,37 +29,51 @@ builder gives them different depths (tap 0 at 4.33 ns, tap 3 at 5.06 ns). A
 gated register waits for the gate and a second tree below it, and the tree
 builder does not balance the nets that it is given by list against each other.
 
-Fix
----
+Balancing
+---------
 
 Each column with clock gates now has a second tap for its gates, fed from the
 same branch. After the trees are built, ``flow/cts.tcl`` times the design at
-the slow corner and delays every group that is early against the latest
-register tap, with a chain of ``sky130_fd_sc_hd__clkbuf_4`` ahead of the tap
-or of the gate (two rounds, a stage taken as 0.22 ns). Groups later than the
-target are left. This run added 86 buffers.
+the slow corner and delays every group (a register tap, or the registers
+behind one gate) that is early against the latest register tap, with a chain
+of ``sky130_fd_sc_hd__clkbuf_4`` ahead of the tap or of the gate (two rounds,
+a stage taken as 0.22 ns). Later gated groups are left as they are. The
+spread at ss fell from 1.309 to 0.413 ns.
+
+Clock-pin slew
+--------------
+
+Sign-off then found 28 clock pins over the 150 ps limit at the typical
+corner (worst 197 ps). They sat on leaf nets that the tree builder had spread
+over up to 770 um. A second pass copied the leaf buffer beside each group of
+sinks more than 150 um from the rest, moved leaf buffers that stood far from
+their sinks, placed each SRAM clock buffer no further than 300 um from its pin,
+and delayed every group to the latest group of its clock. That cleared the
+slew but doubled the spread on routed parasitics, and it is not in the flow
+(see the record of the second pass). The last column of the table below is
+that trial.
 
 Results
 -------
 
-Figures from ``scripts/clock_report.tcl`` in ns, placement parasitics. The
-first tree is read on its own database before timing repair, the balanced one
-on ``10_cts_repair.odb``.
+Figures from ``scripts/clock_report.tcl`` in ns on ``10_cts_repair.odb``,
+placement parasitics. The first tree is read on ``9_cts.odb``, before timing
+repair. Clock-pin slew is the worst at ss on the same parasitics.
 
-=========================== ================ ================
-sinks, corner               first tree       balanced tree
-=========================== ================ ================
-clk_sample registers, ss    4.212 to 5.521   4.843 to 5.256
-clk_sample registers, ff    1.531 to 1.987   1.723 to 1.894
-SRAM pins, ss               4.313 to 5.123   4.893 to 5.195
-SRAM pins against mean, ss  -0.612 to +0.198 -0.140 to +0.162
-clk_fabric registers, ss    2.301 to 2.944   2.733 to 2.939
-hold buffers at cts_repair  794              508
-=========================== ================ ================
+=========================== ================ ================ ================
+sinks, corner               first tree       balanced tree    split, trial
+=========================== ================ ================ ================
+clk_sample registers, ss    4.212 to 5.521   4.843 to 5.256   5.337 to 5.863
+clk_sample registers, ff    1.531 to 1.987   1.723 to 1.894   1.898 to 2.067
+SRAM pins against mean, ss  -0.612 to +0.198 -0.140 to +0.162 -0.121 to +0.252
+clk_fabric registers, ss    2.301 to 2.944   2.733 to 2.939   3.039 to 3.223
+clock-pin slew, ss          not read         0.380            0.210
+hold buffers at cts_repair  794              508              601
+=========================== ================ ================ ================
 
 The insertion delay of about 5 ns at ss comes mostly from the trunk (2.6 ns
 from the port to a tap). It is common to every register, so it costs setup
 only through the 5% derate on the part that is not shared.
 
-Not checked here: skew on routed parasitics, and the port registers' distance
-from the mean arrival, which sign-off's clock check measures.
+The figures here rest on placement estimates. The records of the two passes
+give skew and slew on extracted parasitics, as sign-off measures them.
