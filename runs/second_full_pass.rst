@@ -188,4 +188,7 @@ estimates from the macro's typical-only view; 173 of 27,686 equivalence
 compare points rest on 20,000 random cycles instead of a proof; the IR drop is
 static, fed at the block's 126 met5 supply pin shapes; DRC treats the SRAMs as
 black boxes and does not check density. The hand-off views
-(``make handoff``) were written but not read back by any tool.
+(``make handoff``) were read back by openroad (``read_lef``,
+``read_liberty``) without an error, and each corner's model has its own
+clock-to-output (``egr0_valid`` rises 5.49, 3.11 and 2.13 ns after the clock
+at ss, tt and ff, at the smallest load). No top level has used them yet.
