@@ -67,6 +67,8 @@ Records
   check.
 * ``eco_revision.rst``: runs 14 to 17, the ECO revision on run 13's
   database, with its before-and-after table and the picture of its changes.
+* ``survivor_proof.rst``: the proof that the mutant which survives the
+  sign-off command's mutant check is equivalent, and its fault run.
 * ``backend_first_pass.rst``: the back end brought up on run 5.
 * ``backend_second_pass.rst``: a second pass on run 5 with split clock leaves
   and port buffers, which fixed clock-pin slew but broke port skew and hold;

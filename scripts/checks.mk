@@ -107,3 +107,13 @@ eco-compare-fault:
 	$(EXPECT_FAILURE) eco_compare_frozen 'macro u_column_2/u_bank_low/u_macro moved.*power grid changed.*hold buffers take' \
 	  env ECO_BASE_DB=$(FINAL)/ruian_scb.odb ECO_DB=$(FAULTS)/eco_frozen_break.odb \
 	  ECO_COMPARE_REPORT=$(FAULTS)/eco_compare_frozen.txt $(OPENROAD) scripts/eco_compare.tcl
+
+# Prove the surviving mutant equivalent: slot 4's length without reset.
+# The fault target lets that register never load, which the proof must reject.
+.PHONY: survivor-proof survivor-proof-fault
+
+survivor-proof:
+	tests/formal/survivor_proof.sh proof
+
+survivor-proof-fault:
+	tests/formal/survivor_proof.sh fault

@@ -63,7 +63,8 @@ You need the tools of this machine image: OpenROAD-flow-scripts in
 `$FLOW_HOME`, OpenROAD, Yosys, Verilator, KLayout, the sky130A PDK in
 `$PDK_ROOT` with sky130_fd_sc_hd and sky130_sram_macros, `jq`, and the
 project's sign-off command `signoff` (version 1.6d), which judges every
-result. Murphi models additionally need the Debian package `rumur`.
+result. Murphi models additionally need the Debian package `rumur`, and
+the mutant proof needs SymbiYosys (`sby`) with the Yices solver.
 
 | command | what it does |
 |---|---|
@@ -84,6 +85,7 @@ result. Murphi models additionally need the Debian package `rumur`.
 | `make cell-breakdown` | synthesised cells by unit, and the cells that layout adds |
 | `make scan-shift`, `make x-check` | the scan shift simulation and the reset X check |
 | `make clock-report`, `make eco-report` | insertion delay and skew with the SRAM pins, and what the ECO revision's limits flag (clock nets included) |
+| `make survivor-proof` | the proof that the surviving mutant is equivalent (SymbiYosys, k-induction) |
 | `make *-fault` | each own check run on a deliberate fault, which it must fail |
 
 The test command that CI runs is `bash .ci/run`, which installs `jq` if it is
@@ -104,6 +106,7 @@ missing and calls `make test` with an empty `HOME`.
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table and run records |
 | `tests/cases/`, `tests/faults/` | test inputs and deliberate faults |
+| `tests/formal/` | the mutant equivalence proof |
 
 ## Status
 
@@ -148,6 +151,9 @@ Open:
 * SRAM timing and power rest on the macro's typical-only view, so they are
   estimates. In the sign-off command's equivalence check, 128 of 27,686
   compare points rest on 20,000 random cycles rather than a proof.
-* One mutant survives that no test at the ports can reach (a slot length
-  that every allocation reloads before it is compared); it is taken as
-  equivalent from reading the RTL, not from a proof.
+* One mutant survives that no test at the ports can reach (slot 4's length
+  without its reset, which every allocation reloads before it is compared).
+  `make survivor-proof` proves it equivalent by k-induction on the slot
+  manager alone, with a zero-delay model of the clock-gate cell
+  (runs/survivor_proof.rst); the proof does not cover the top level or the
+  netlist.
