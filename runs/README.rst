@@ -33,8 +33,8 @@ run what                           RTL     stage reached             WNS ns     
 16  ECO revision, every multi-load 3b89ec9 GDS; 89 nets over 0.8 ns  +0.064      0.0         +0.019      0          0 (router) not measured
     net split in halves                    (own extraction), not     (nominal)               (nominal)
                                            signed off
-17  ECO revision, halves only      3b89ec9 GDS, all checks pass;     +0.036      0.0         +0.040      0          0 (deck)   not measured
-    behind a buf_16                        stale pending rows                                (60 ps)
+17  ECO revision, halves only      3b89ec9 GDS, sign-off PASS        +0.036      0.0         +0.040      0          0 (deck)   not measured
+    behind a buf_16                        (second full run)                                 (60 ps)
 === ============================== ======= ========================= =========== =========== =========== ========== ========== ===============
 
 Records

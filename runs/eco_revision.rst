@@ -106,22 +106,31 @@ finish, gds   127     setup +0.260 ns at ss, hold +0.017 ns at ff with 60 ps
                       on the flow's nominal extraction
 ============= ======= =======================================================
 
-``signoff run signoff/ruian_scb_eco.toml --record``
-(``eco_revision_signoff.txt``) passed 29 checks: slack (setup +0.036 ns at
-ss, hold +0.040 ns at ff with 60 ps), clocks (clock-pin slew 141.9 ps at tt,
-port skew 0.256 ns), frozen, DRC, LVS, IR drop (0.74%) and the budget goal
-(217 added, 279 resized, 102 moved, 598 in the goal against 2,237) among
-them. The only failures were bookkeeping: ``signoff/pending`` still held run
-15's three rows, and nothing failed under them::
+The first full ``signoff run signoff/ruian_scb_eco.toml --record`` on run 17
+passed 29 checks and failed two on bookkeeping alone: ``signoff/pending``
+still held run 15's three rows, and nothing failed under them::
 
   FAIL  electrical  pending/slew/func/ss_100C_1v60: nothing fails under the pending row ...: remove the row
   FAIL  faults      pending/eco_slow_net: nothing fails under the pending row ...: remove the row
 
-With the rows removed, ``signoff run signoff/ruian_scb_eco.toml --only
-electrical,faults`` passed both checks: electrical 19 of 19 items with the
-0.8 ns limit, and both faults (a core net between 0.8 and 1.2 ns fails
-electrical, 40 ps of hold uncertainty fails sdc). No single full run has yet
-given SIGNOFF PASS, so the revision is not signed off until one does.
+With the rows removed, a second full run on the same database,
+``signoff run signoff/ruian_scb_eco.toml --record --out
+build/signoff_eco_full`` (``eco_revision_signoff.txt``), gave SIGNOFF PASS
+with 31 checks passed::
+
+  PASS  electrical   19 of 19 items passed, 391 s
+  PASS  slack        48 of 48 items passed, 422 s
+  PASS  frozen       6 of 6 items passed, 319 s
+  PASS  goals        5 of 5 items passed, 0 s
+  PASS  faults       2 of 2 items passed, 804 s
+  SIGNOFF PASS ruian_scb_eco: 31 passed; not applicable: rebuilt, levels, record
+
+Setup is +0.036 ns at ss and hold +0.040 ns at ff with 60 ps of uncertainty.
+Clock-pin slew is 141.9 ps at tt and port skew 0.256 ns. Electrical holds
+every core net to the revision's 0.8 ns, and both faults fail their checks (a
+core net between 0.8 and 1.2 ns fails electrical, 40 ps of hold uncertainty
+fails sdc). The budget goal counts 217 added, 279 resized and 102 moved, 598
+against 2,237. The run took 34 minutes.
 
 Before and after, on sign-off's parasitics of each revision:
 
@@ -152,8 +161,17 @@ the RTL, which the revision does not change.
 
 .. image:: ../doc/images/eco_changes.png
 
-The picture (``make eco-picture``) marks each added cell in red and each
-resized cell in blue; every moved cell was also resized. Macros are grey.
+The picture (``make eco-picture``) marks each added cell in red, each
+resized cell in blue and each cell that only moved in green. Macros are grey.
+Of the 125 moved cells, 101 were also resized. The other 24 are 23 antenna
+diodes and one fanout buffer.
+
+The comparison counts antenna diodes, and the sign-off command's budget
+figures leave them out. Run 17 added 51 diodes and moved 23 of the base's,
+which is the whole difference between 268 and 217 cells added and between
+125 and 102 moved. This was found by comparing the instance names of the two
+netlists that the frozen check wrote (``build/signoff_eco/frozen/start.v``
+and ``final.v``).
 
 Before and after, on sign-off's parasitics of each revision:
 
@@ -176,7 +194,9 @@ power at tt                        206.91 mW          207.20 mW
 The transition and hold rows come from ``make eco-report`` on each
 revision's sign-off parasitics, the instance and hold-buffer rows from
 ``make eco-compare``. The sign-off command's own figures for the budget are
-216 cells added, 281 resized and 99 moved, 596 in the goal against 2,237. The goal adds the three counts, so a cell both resized and moved counts twice there, and the command counts 52 fewer added cells than the comparison; the reason for that difference was not looked into.
+216 cells added, 281 resized and 99 moved, 596 in the goal against 2,237.
+The goal adds the three counts, so a cell both resized and moved counts
+twice there.
 
 Own checks on run 15
 --------------------

@@ -20,7 +20,8 @@ clock tree, power grid and function. The base revision (40 ps hold
 uncertainty, 1.2 ns core-net transition) is signed off: `signoff run
 signoff/ruian_scb.toml` gave SIGNOFF PASS on run 13. The ECO revision (60 ps
 hold uncertainty, 0.8 ns transition) is a script on run 13's final database
-(`eco/`): its last run (run 17) meets every bar of `signoff/ruian_scb_eco.toml`, but it is not signed off yet: the full sign-off run failed only because signoff/pending still listed the misses of run 15, and the two checks involved passed when run again alone with the list emptied. One full run with the empty list is still to come. Release 1.0 has not been made (see Status).
+(`eco/`), and `signoff run signoff/ruian_scb_eco.toml` gave SIGNOFF PASS on
+its run 17. Release 1.0 has not been made yet (see Status).
 
 ## Targets and results
 
@@ -34,7 +35,7 @@ source.
 | setup at ss_100C_1v60, sample clock 12.5 ns | WNS >= 0 | +0.012 ns in func (shift +8.092 ns) | +0.036 ns in func (shift +7.923 ns) | signoff slack |
 | hold at ff_n40C_1v95 | WHS >= 0 with 40 ps (base), 60 ps (ECO) of uncertainty | +0.060 ns at 40 ps, both modes | +0.040 ns at 60 ps | signoff slack |
 | core-net transition | 1.2 ns (base), 0.8 ns (ECO) | passed; 439 nets over 0.8 ns, worst 1.130 ns | passed at 0.8 ns; no net over it (runs 15 and 16 missed, runs/eco_revision.rst) | signoff electrical, scripts/eco_report.tcl |
-| ECO instances added, resized or moved | at most 3% of the base's 74,583, fill and taps aside (2,237) | | 571 (268 added, 279 resized, 125 moved) | scripts/eco_compare.tcl, signoff goals |
+| ECO instances added, resized or moved | at most 3% of the base's 74,583, fill and taps aside (2,237) | | 571 (268 added, 279 resized, 125 moved); the sign-off goal, which leaves antenna diodes out and counts a cell twice if resized and moved, 598 | scripts/eco_compare.tcl, signoff goals |
 | hold buffers | under 8% of cell area (ECO) | 0.37% | 0.36% | scripts/eco_compare.tcl |
 | frozen: ports, logic, clock tree, pins, pin order, outline; macros and power grid | unchanged (ECO) | | passed; macros and the power grid's 196,824 special-wire shapes unchanged | signoff frozen, scripts/eco_compare.tcl |
 | throughput, sustained workload | 4.0 beats per cycle | 4.000 | same netlist function | signoff bench, test=workload |
@@ -113,8 +114,8 @@ missing and calls `make test` with an empty `HOME`.
 Run 13 is the flow of commit 99cc207 on the RTL of commit 3b89ec9 (frozen,
 runs/rtl_freeze.rst); a rebuild from an empty build folder in a clean clone
 of that commit gave a byte-identical database. Run 17 is the ECO script of
-commit a3edba2 on run 13's database. Later commits change only records and
-documents.
+commit a3edba2 on run 13's database. Later commits change only records,
+documents and the mutant proof, none of which the flow reads.
 
 Closed: the specification and interface documents, the design review table,
 the Murphi models, the full-size RTL with all ten SRAMs, the testbench with
@@ -124,7 +125,8 @@ identical netlists), the placement attempt that follows the plan's data flow
 (run 12, set aside at 24,065 global-route overflow), the clock tree checked
 for the ECO revision (no clock net over 0.8 ns on run 13), the corrected
 planned size and power (doc/spec.rst), the base revision signed off with its
-own checks (run 13), the ECO revision's script, sign-off configuration, own comparison and faults, with run 17 meeting every ECO bar, the hand-off views of both revisions,
+own checks (run 13), the ECO revision signed off with its configuration,
+own comparison, faults and own checks (run 17), the hand-off views of both revisions,
 built and checked (runs/handoff_views.rst), and the integration notes
 (doc/integration.rst). CI runs the function checks, coverage and mutants, the
 flow through scan stitching, the early sign-off run and the floorplan check,
@@ -136,10 +138,6 @@ Open:
   checkout that rebuilds both revisions and passes both configurations, and
   then `signoff run ... --release` on both. The runs above were built stage by
   stage, not by that one command.
-* The ECO revision is not signed off. Run 17's full sign-off run passed 29
-  checks and failed electrical and faults only on run 15's stale rows in
-  signoff/pending; with the rows removed, `--only electrical,faults` passed.
-  One full run with the empty list has not been made (runs/eco_revision.rst).
 * The placed design has 1.8 times the planned 35,000 cells; the specification
   now states the measured size, which the delay mapping of synthesis and the
   ingress scale stage explain. About 70 flip-flops and 40 multiplexer cells
