@@ -67,6 +67,9 @@ Records
   check.
 * ``eco_revision.rst``: runs 14 to 17, the ECO revision on run 13's
   database, with its before-and-after table and the picture of its changes.
+* ``release_1_0.rst``: release 1.0, both revisions rebuilt from a clean
+  clone and signed off with ``--release``; ``release_1_0_signoff.txt`` holds
+  the two release runs' summaries.
 * ``survivor_proof.rst``: the proof that the mutant which survives the
   sign-off command's mutant check is equivalent, and its fault run.
 * ``backend_first_pass.rst``: the back end brought up on run 5.

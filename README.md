@@ -21,7 +21,10 @@ uncertainty, 1.2 ns core-net transition) is signed off: `signoff run
 signoff/ruian_scb.toml` gave SIGNOFF PASS on run 13. The ECO revision (60 ps
 hold uncertainty, 0.8 ns transition) is a script on run 13's final database
 (`eco/`), and `signoff run signoff/ruian_scb_eco.toml` gave SIGNOFF PASS on
-its run 17. Release 1.0 has not been made yet (see Status).
+its run 17. Release 1.0 is commit 08127f8: built from a clean clone into an
+empty build folder, both revisions came out byte-identical to runs 13 and 17
+and passed `signoff run ... --release` (runs/release_1_0.rst). One item of
+the release is still open (see Status).
 
 ## Targets and results
 
@@ -112,10 +115,11 @@ missing and calls `make test` with an empty `HOME`.
 ## Status
 
 Run 13 is the flow of commit 99cc207 on the RTL of commit 3b89ec9 (frozen,
-runs/rtl_freeze.rst); a rebuild from an empty build folder in a clean clone
-of that commit gave a byte-identical database. Run 17 is the ECO script of
-commit a3edba2 on run 13's database. Later commits change only records,
-documents and the mutant proof, none of which the flow reads.
+runs/rtl_freeze.rst). Run 17 is the ECO script of commit a3edba2 on run 13's
+database. Release 1.0, commit 08127f8, rebuilt both in a clean clone from an
+empty build folder to byte-identical databases, so every figure in this file
+holds for the release. Later commits change only records, documents and the
+mutant proof, none of which the flow reads.
 
 Closed: the specification and interface documents, the design review table,
 the Murphi models, the full-size RTL with all ten SRAMs, the testbench with
@@ -134,10 +138,17 @@ in about 9 minutes.
 
 Open:
 
-* Release 1.0 has not been made. It needs one `make signoff` from a clean
-  checkout that rebuilds both revisions and passes both configurations, and
-  then `signoff run ... --release` on both. The runs above were built stage by
-  stage, not by that one command.
+* Release 1.0 (commit 08127f8) passed `--release` on both configurations,
+  and the first `make signoff` in its clean clone passed the base's sign-off
+  and own checks and rebuilt the ECO revision. That command was killed by
+  the kernel when memory ran out in the ECO sign-off run's faults, while the
+  ECO `--release` run was running its own faults beside it. A second `make
+  signoff` in the same clone had passed the base part again and not finished
+  the ECO part at this commit, so the ECO revision has not yet passed within
+  one `make signoff` (runs/release_1_0.rst).
+* The ECO revision's first round reads the base sign-off run's SPEF, whose
+  header holds the date, so every new base sign-off run makes the ECO
+  revision rebuild (about 26 minutes) although nothing else changed.
 * The placed design has 1.8 times the planned 35,000 cells; the specification
   now states the measured size, which the delay mapping of synthesis and the
   ingress scale stage explain. About 70 flip-flops and 40 multiplexer cells
