@@ -43,7 +43,8 @@ LVS and IR-drop runs with them.
 
 The base revision passed sign-off on its limits in run 13, and the ECO
 revision on its own limits in run 17. Run 17 added, resized or moved 571
-instances.
+instances. Release 1.0 (commit 08127f8) rebuilt both revisions to the same
+databases, so take its views, built with ``make handoff`` from that commit.
 
 Hand-off views
 ==============
