@@ -26,9 +26,13 @@ the kernel stopped one process of 10 GB. ::
 folder, with nothing else running, from 02:08 UTC. Every stage of the base
 found its inputs unchanged and kept its database. The base's sign-off run
 gave SIGNOFF PASS again (30 checks, record 17 of 17) and its own checks
-passed. The ECO revision's first round was then run again, because it reads
-the base sign-off run's SPEF, whose header carries the date of the run. At this commit that second command had not finished, so the ECO
-revision's part of ``make signoff`` has not yet passed in one command.
+passed. The ECO revision's first round then ran again for 1,083 s, because
+it reads the base sign-off run's SPEF, whose header carries the date of the
+run. It gave the same database, so the later rounds, finish and GDS were
+kept. The ECO revision's sign-off run gave SIGNOFF PASS (32 checks, faults
+and goals included), its own checks passed, and the command ended at 04:23
+UTC. Both revisions have thus passed sign-off on their own configurations
+within this one ``make signoff``, on top of the first command's rebuild.
 
 Stage times of the first command, in seconds:
 
@@ -54,9 +58,9 @@ Sign-off
 ========================= =============================== ===============================
 run                       base (``ruian_scb.toml``)       ECO (``ruian_scb_eco.toml``)
 ========================= =============================== ===============================
-``make signoff``          PASS, 30 checks; record         first command killed in
-                          17 of 17 within 2%, in both     its faults, every other
-                          commands                        check passed
+``make signoff``          PASS, 30 checks; record         PASS in the second command,
+                          17 of 17 within 2%, in both     32 checks; the first was
+                          commands                        killed in its faults
 ``--release``             PASS, 30 checks; lock 2 of 2,   PASS, 32 checks; faults 2 of
                           record 17 of 17                 2, goals 5 of 5, record 18 of
                                                           18
@@ -80,10 +84,12 @@ between LEF and GDS, 32 timing figures at each corner within 0.005 ns for
 setup and hold and 0.010 ns for clock-to-output), ``make scan-shift`` (all
 eight chains), ``make x-check`` (49,152 output samples, none unknown), ``make
 clock-report`` and ``make eco-report`` (439 nets over 0.8 ns, as in run 13).
-The ECO revision's own checks (``check-views``, ``scan-shift``,
-``clock-report``, ``eco-report``, ``eco-compare``) come after its sign-off run
-in ``make signoff`` and had not run in the release clone at this commit; they
-passed on run 17's identical database (``eco_revision.rst``).
+In the second command the ECO revision's own checks passed as well: ``make
+check-views REVISION=eco`` (803 pins and 927 shapes, 32 figures at each
+corner within the same tolerances), ``make scan-shift`` on the ECO netlist
+(all eight chains), ``make clock-report``, ``make eco-report`` (no net
+flagged) and ``make eco-compare`` (macros and power grid unchanged, 571 of
+2,237 instances touched, hold buffers 0.36% of cell area).
 
 Same databases as runs 13 and 17
 --------------------------------

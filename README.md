@@ -23,8 +23,8 @@ hold uncertainty, 0.8 ns transition) is a script on run 13's final database
 (`eco/`), and `signoff run signoff/ruian_scb_eco.toml` gave SIGNOFF PASS on
 its run 17. Release 1.0 is commit 08127f8: built from a clean clone into an
 empty build folder, both revisions came out byte-identical to runs 13 and 17
-and passed `signoff run ... --release` (runs/release_1_0.rst). One item of
-the release is still open (see Status).
+and passed `make signoff` and `signoff run ... --release`
+(runs/release_1_0.rst).
 
 ## Targets and results
 
@@ -132,23 +132,20 @@ planned size and power (doc/spec.rst), the base revision signed off with its
 own checks (run 13), the ECO revision signed off with its configuration,
 own comparison, faults and own checks (run 17), the hand-off views of both revisions,
 built and checked (runs/handoff_views.rst), and the integration notes
-(doc/integration.rst). CI runs the function checks, coverage and mutants, the
+(doc/integration.rst), and release 1.0 (commit 08127f8): `make signoff`
+from a clean clone and `--release` passed on both revisions
+(runs/release_1_0.rst). In that clone the first `make signoff` was killed
+when memory ran out, with a `--release` run beside it, and a second one in
+the same build folder passed both revisions. CI runs the function checks, coverage and mutants, the
 flow through scan stitching, the early sign-off run and the floorplan check,
 in about 9 minutes.
 
 Open:
 
-* Release 1.0 (commit 08127f8) passed `--release` on both configurations,
-  and the first `make signoff` in its clean clone passed the base's sign-off
-  and own checks and rebuilt the ECO revision. That command was killed by
-  the kernel when memory ran out in the ECO sign-off run's faults, while the
-  ECO `--release` run was running its own faults beside it. A second `make
-  signoff` in the same clone had passed the base part again and not finished
-  the ECO part at this commit, so the ECO revision has not yet passed within
-  one `make signoff` (runs/release_1_0.rst).
 * The ECO revision's first round reads the base sign-off run's SPEF, whose
-  header holds the date, so every new base sign-off run makes the ECO
-  revision rebuild (about 26 minutes) although nothing else changed.
+  header holds the date, so every new base sign-off run makes that round
+  run again (18 minutes in the release clone) although nothing else changed.
+  It gave the same database there, and the later rounds were kept.
 * The placed design has 1.8 times the planned 35,000 cells; the specification
   now states the measured size, which the delay mapping of synthesis and the
   ingress scale stage explain. About 70 flip-flops and 40 multiplexer cells
