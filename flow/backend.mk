@@ -9,12 +9,12 @@ SIGNOFF_CONFIG ?= signoff/ruian_scb.toml
 
 # Clock tree, then timing repair with the tree's latencies
 cts: place
-	$(STAGE) cts $(STAGES)/9_cts.odb flow/cts.tcl $(TIMED) $(STAGES)/8_detail_place.odb -- $(OPENROAD) flow/cts.tcl
+	$(STAGE) cts $(STAGES)/9_cts.odb flow/cts.tcl flow/clock_balance.tcl $(TIMED) $(STAGES)/8_detail_place.odb -- $(OPENROAD) flow/cts.tcl
 	$(STAGE) cts_repair $(STAGES)/10_cts_repair.odb flow/cts_repair.tcl $(TIMED) $(STAGES)/9_cts.odb -- $(OPENROAD) flow/cts_repair.tcl
 
 # Global route with antenna repair, then detailed route
 route: cts
-	$(STAGE) global_route $(STAGES)/11_global_route.odb flow/global_route.tcl $(TIMED) $(STAGES)/10_cts_repair.odb -- $(OPENROAD) flow/global_route.tcl
+	$(STAGE) global_route $(STAGES)/11_global_route.odb flow/global_route.tcl flow/clock_balance.tcl $(TIMED) $(STAGES)/10_cts_repair.odb -- $(OPENROAD) flow/global_route.tcl
 	$(STAGE) detail_route $(STAGES)/12_detail_route.odb flow/detail_route.tcl flow/antenna.tcl $(TIMED) $(STAGES)/11_global_route.odb -- $(OPENROAD) flow/detail_route.tcl
 
 # ECO on the routed design, twice: extraction at the slow and fast corners,
@@ -30,7 +30,7 @@ eco: route
 	      $(OPENROAD) flow/extract.tcl || exit 1; \
 	  done; \
 	  ECO_INPUT=$(STAGES)/$$input.odb ECO_OUTPUT=$(STAGES)/$$output.odb ECO_SPEF_DIR=$(BUILD)/eco/$$input \
-	  $(STAGE) $$output $(STAGES)/$$output.odb flow/eco.tcl flow/antenna.tcl $(TIMED) $(STAGES)/$$input.odb \
+	  $(STAGE) $$output $(STAGES)/$$output.odb flow/eco.tcl flow/antenna.tcl flow/clock_balance.tcl $(TIMED) $(STAGES)/$$input.odb \
 	    $(foreach corner,$(CORNERS),$(BUILD)/eco/$$input/$(corner).spef) -- $(OPENROAD) flow/eco.tcl || exit 1; \
 	done
 

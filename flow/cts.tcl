@@ -307,119 +307,18 @@ dict for {master count} $resized {
 connect_supplies
 detailed_placement
 
-# Find the timer's pin of a clock pin by name
-set clock_pins {}
-foreach pin [all_registers -clock_pins] {
-  dict set clock_pins [get_full_name $pin] $pin
-}
-proc timer_pin {iterm} {
-  global clock_pins
-  set name [string map {\\[ [ \\] ]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-  if {[dict exists $clock_pins $name]} {
-    return [dict get $clock_pins $name]
-  }
-  foreach pin [get_pins -of_objects [get_nets [[$iterm getNet] getName]]] {
-    if {[get_full_name $pin] eq $name} {
-      return $pin
-    }
-  }
-  error "cts: no timer pin for $name"
-}
-
-# Collect the clock pins below a net, down to the next clock gates
-proc clock_sinks {net} {
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match sky130_fd_sc_hd__clkbuf_* $master]} {
-      set output [[$inst findITerm X] getNet]
-      if {$output ne "NULL"} {
-        lappend sinks {*}[clock_sinks $output]
-      }
-    } elseif {$master ne $::gate_master} {
-      lappend sinks [timer_pin $iterm]
-    }
-  }
-  return $sinks
-}
-
-# Take the mean late arrival of the rising edge at the slow corner
-proc mean_arrival {pins} {
-  set total 0.0
-  foreach pin $pins {
-    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-    set total [expr {$total + [$path arrival] * 1e9}]
-  }
-  return [expr {$total / [llength $pins]}]
-}
-
-# Find the groups to balance: the register taps, and the registers behind each clock gate
-proc balance_groups {} {
-  global block tap_nets
-  set groups {}
-  dict for {column net} $tap_nets {
-    set inst [$block findInst clock_tap_$column]
-    dict set groups "tap $column" [list clk_sample [get_pins clock_tap_$column/A] [$inst getLocation] [clock_sinks $net]]
-  }
-  dict for {column net} $::sram_tap_nets {
-    set inst [$block findInst clock_sram_tap_$column]
-    dict set groups "SRAM tap $column" [list clk_sample [get_pins clock_sram_tap_$column/A] [$inst getLocation] [clock_sinks $net]]
-  }
-  set fabric [[$block findBTerm clk_fabric] getNet]
-  dict set groups "clk_fabric" [list clk_fabric "" {} [clock_sinks $fabric]]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $::gate_master} continue
-    set clock [expr {[string match u_regs/u_fabric/* [$inst getName]] ? "clk_fabric" : "clk_sample"}]
-    dict set groups [$inst getName] [list $clock [timer_pin [$inst findITerm CLK]] [$inst getLocation] \
-      [clock_sinks [[$inst findITerm GCLK] getNet]]]
-  }
-  return $groups
-}
-
 # Delay the early groups to the latest group of clk_sample, and to the
-# ungated registers of clk_fabric, with a chain of buffers ahead of the tap
-# or gate. Most registers are behind clock gates, whose trees are deeper than
-# the free-running taps', so the latest group is a gated one. Late groups of
-# clk_fabric are left as they are. A second round tops up what the first
-# one's estimate of a stage's delay left.
-set pad_master sky130_fd_sc_hd__clkbuf_4
-set stage_delay 0.22
-set padded 0
-foreach round {1 2} {
-  estimate_parasitics -placement
-  report_worst_slack -max
-  set groups [balance_groups]
-  set means {}
-  dict for {name group} $groups {
-    dict set means $name [mean_arrival [lindex $group 3]]
-  }
-  set target(clk_sample) 0.0
-  dict for {name group} $groups {
-    if {[lindex $group 0] eq "clk_sample"} {
-      set target(clk_sample) [expr {max($target(clk_sample), [dict get $means $name])}]
-    }
-  }
-  set target(clk_fabric) [dict get $means clk_fabric]
-  dict for {name group} $groups {
-    lassign $group clock load_pin location pins
-    set early [expr {$target($clock) - [dict get $means $name]}]
-    set count [expr {int(floor($early / $stage_delay + 0.5))}]
-    puts [format "cts: round %d, %s mean %.3f ns, %.3f ns early, %d buffers" $round $name [dict get $means $name] $early $count]
-    if {$load_pin eq "" || $count < 1} continue
-    lassign $location x y
-    for {set index 0} {$index < $count} {incr index} {
-      incr padded
-      set net [sta::sta_to_db_net [get_nets -of_objects $load_pin]]
-      insert_buffer -buffer_cell $pad_master -net [$net getName] -load_pins $load_pin \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name clock_pad_$padded -net_name clock_pad_net_$padded
-    }
-  }
+# ungated registers of clk_fabric (flow/clock_balance.tcl). A second round
+# tops up what the first one's estimate of a stage's delay left. The route
+# stage balances again on the router's wires.
+source flow/clock_balance.tcl
+proc place_pads {} {
   connect_supplies
   detailed_placement
+  estimate_parasitics -placement
 }
+estimate_parasitics -placement
+set padded [balance_clock_groups 2 clock_pad place_pads "cts"]
 puts "cts: $padded buffers added to balance the taps and gates"
 
 # Drive the clk_fabric tree from a buffer at its pin. The tree builder puts

@@ -103,10 +103,10 @@ if {$worst >= $setup_reach} {
   puts [format "cts_repair: setup repair skipped, WNS %.3f ns is beyond %.1f ns" $worst $setup_reach]
 }
 
-# Repair hold at both corners with margin for the uncertainty to come
-set hold_margin 0.1
-repair_timing -hold -hold_margin $hold_margin
-report_slack "cts_repair: after hold"
+# Hold is repaired at global route, once the clock groups are balanced on the
+# router's wires. Repaired here, on placement estimates that place the groups
+# up to 0.9 ns apart from where sign-off finds them, run 22 took 2,206 hold
+# buffers at this step.
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $place_padding -right $place_padding
 detailed_placement

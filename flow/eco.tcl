@@ -259,6 +259,16 @@ global_route -start_incremental
 set split_nets {}
 set moved {}
 split_clock_leaves 0.23 150
+
+# Balance the clock groups on the extracted wires, which time them as
+# sign-off does. The route step balanced them on the router's estimate, which
+# took run 22's longest clock wires as up to 0.3 ns faster than extraction.
+# One round: the new buffers' nets have no extracted parasitics, and the next
+# ECO round extracts them.
+source flow/clock_balance.tcl
+proc no_placement {} {}
+set balance_padded [balance_clock_groups 1 clock_eco_pad no_placement "eco"]
+puts "eco: $balance_padded buffers added to balance the clock groups"
 pad_early_port_registers clk_sample 0.4
 pad_early_port_registers clk_fabric 0.4
 foreach pass {1 2 3} {

@@ -52,6 +52,16 @@ proc place_and_route_changes {} {
   estimate_parasitics -global_routing
 }
 
+# Balance the clock groups again, on the router's wires. The tree step
+# balances them on placement estimates, which take the long trunk and branch
+# wires as too fast: run 22's groups were within 0.23 ns there and spread
+# over 0.73 ns at sign-off, the western columns' gated groups latest, and the
+# hold repair that followed added 1,460 buffers on functional paths.
+source flow/clock_balance.tcl
+set route_padded [balance_clock_groups 2 clock_route_pad place_and_route_changes "global route"]
+puts "global route: $route_padded buffers added to balance the clock groups on the routed wires"
+report_slack "after clock balancing"
+
 # Repair transitions, then setup, then hold, on the routed wires. The
 # capacitance margin covers what extraction adds to the router's estimate: an
 # SRAM output met its 27.6 fF limit here and read 35 fF in run 7's sign-off.

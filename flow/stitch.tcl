@@ -55,15 +55,8 @@ foreach inst $flops {
 }
 puts "stitch: [llength $flops] scan flops, [dict size $no_end] synchroniser stages kept off chain ends"
 
-# Order a chain west to east, and end it on a flop that may end one
-proc order_chain {members no_end} {
-  set located {}
-  foreach inst $members {
-    lassign [$inst getLocation] x y
-    lappend located [list $x $y $inst]
-  }
-  set chain {}
-  foreach entry [lsort -integer -index 0 $located] { lappend chain [lindex $entry 2] }
+# End a chain on a flop that may end one: the last such flop moves to the end
+proc fix_tail {chain no_end} {
   for {set last [expr {[llength $chain] - 1}]} {$last >= 0} {incr last -1} {
     if {![dict exists $no_end [[lindex $chain $last] getName]]} break
   }
@@ -72,28 +65,94 @@ proc order_chain {members no_end} {
   return [concat [lreplace $chain $last $last] [list $tail]]
 }
 
-# Split the sample flops into bands across the spine, equal to within one flop
+# Order flops for the chains so that each clock group's flops follow one
+# another. A group is the net on the flops' clock pins, which is the clock
+# itself or a clock gate's output, cut into bands across the spine. Ordered by
+# x alone, 1,856 of run 22's 2,927 hold buffers sat on scan inputs, on shift
+# paths from one gated tree to the next, which the tree balances at the slow
+# corner only. The bands go west to east and east to west in turn, and so do
+# the groups in a band, by their mean x. A group's flops are visited nearest
+# first from where the chain stands.
+proc order_by_group {members bands band_of} {
+  set units {}
+  foreach inst $members {
+    lassign [$inst getLocation] x y
+    set group [[[$inst findITerm CLK] getNet] getName]
+    set band [{*}$band_of $y]
+    dict lappend units [list $band $group] [list $x $y $inst]
+  }
+  set keys {}
+  dict for {key flops} $units {
+    set mean_x [expr {[tcl::mathop::+ {*}[lmap flop $flops {lindex $flop 0}]] / [llength $flops]}]
+    lappend keys [list [lindex $key 0] $mean_x $key]
+  }
+  set order {}
+  set here {}
+  for {set band 0} {$band < $bands} {incr band} {
+    set direction [expr {$band % 2 ? "-decreasing" : "-increasing"}]
+    set in_band [lsearch -all -inline -index 0 -integer $keys $band]
+    foreach entry [lsort -integer -index 1 $direction $in_band] {
+      set flops [lsort -integer -index 0 $direction [dict get $units [lindex $entry 2]]]
+      if {![llength $here]} { set here [lrange [lindex $flops 0] 0 1] }
+      foreach flop [nearest_path $flops $here] {
+        lappend order [lindex $flop 2]
+        set here [lrange $flop 0 1]
+      }
+    }
+  }
+  return $order
+}
+
+# Visit a group's flops nearest first, from the point where the chain stands
+proc nearest_path {flops here} {
+  set path {}
+  lassign $here x y
+  while {[llength $flops]} {
+    set best 0
+    set best_distance inf
+    set index 0
+    foreach flop $flops {
+      set distance [expr {abs([lindex $flop 0] - $x) + abs([lindex $flop 1] - $y)}]
+      if {$distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set flop [lindex $flops $best]
+    lappend path $flop
+    lassign $flop x y
+    set flops [lreplace $flops $best $best]
+  }
+  return $path
+}
+
+# Cut the ordered sample flops into chains equal to within one flop
+set core [$block getCoreArea]
+set band_height [expr {double([$core yMax] - [$core yMin]) / $sample_chains}]
+proc sample_band {y} {
+  global core band_height sample_chains
+  return [expr {min($sample_chains - 1, max(0, int(($y - [$core yMin]) / $band_height)))}]
+}
+proc fabric_band {y} { return 0 }
 set sample {}
 set fabric {}
 foreach inst $flops {
-  lassign [$inst getLocation] x y
   if {[dict get $domain [$inst getName]] eq "clk_sample"} {
-    lappend sample [list $y $x $inst]
+    lappend sample $inst
   } else {
     lappend fabric $inst
   }
 }
-set sample [lsort -integer -index 0 $sample]
+set sample [order_by_group $sample $sample_chains sample_band]
 set chains {}
 set start 0
 for {set chain 0} {$chain < $sample_chains} {incr chain} {
   set length [expr {[llength $sample] / $sample_chains + ($chain < [llength $sample] % $sample_chains)}]
-  set members {}
-  foreach entry [lrange $sample $start [expr {$start + $length - 1}]] { lappend members [lindex $entry 2] }
-  lappend chains [order_chain $members $no_end]
+  lappend chains [fix_tail [lrange $sample $start [expr {$start + $length - 1}]] $no_end]
   incr start $length
 }
-lappend chains [order_chain $fabric $no_end]
+lappend chains [fix_tail [order_by_group $fabric 1 fabric_band] $no_end]
 
 # Connect scan_in, each Q to the next SCD, and the last Q to scan_out
 proc output_net {block inst} {
