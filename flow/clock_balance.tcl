@@ -2,8 +2,8 @@
 #
 # A group is the registers below one clock gate, below one register tap
 # (clock_tap_N), the SRAMs of one column (clock_sram_tap_N), or the ungated
-# registers of clk_fabric. Each group of clk_sample is delayed to the latest
-# group by a chain of buffers ahead of its tap or gate; the groups of
+# registers of clk_fabric. Each group of clk_sample is delayed to about the
+# latest group by a chain of buffers ahead of its tap or gate; the groups of
 # clk_fabric are delayed to its ungated registers, and late ones are left.
 
 set balance_gate_master sky130_fd_sc_hd__sdlclkp_4
@@ -79,9 +79,10 @@ proc balance_groups {} {
   return $groups
 }
 
-# Balance in rounds. place_proc legalises the new buffers and brings the
-# parasitics up to date. Returns the number of buffers added.
-proc balance_clock_groups {rounds prefix place_proc label} {
+# Balance in rounds. begin_proc runs before a round's edits, and place_proc
+# after them, to legalise the new buffers and bring the parasitics up to date.
+# Returns the number of buffers added.
+proc balance_clock_groups {rounds prefix begin_proc place_proc label} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set padded 0
@@ -92,13 +93,30 @@ proc balance_clock_groups {rounds prefix place_proc label} {
     dict for {name group} $groups {
       dict set means $name [mean_arrival [lindex $group 3]]
     }
-    set target(clk_sample) 0.0
+    # The target is the latest group but the latest 5% of clk_sample's
+    # registers, and in later rounds not below the first round's. Set to the
+    # latest group itself, one group that a round's buffers overshot took
+    # every other group 0.4 ns later in run 24's second round at global route.
+    set ranked {}
+    set total 0
     dict for {name group} $groups {
-      if {[lindex $group 0] eq "clk_sample"} {
-        set target(clk_sample) [expr {max($target(clk_sample), [dict get $means $name])}]
-      }
+      if {[lindex $group 0] ne "clk_sample"} continue
+      lappend ranked [list [dict get $means $name] [llength [lindex $group 3]]]
+      incr total [llength [lindex $group 3]]
     }
+    set skipped 0
+    foreach entry [lsort -real -decreasing -index 0 $ranked] {
+      lassign $entry mean registers
+      set target(clk_sample) $mean
+      incr skipped $registers
+      if {$skipped > 0.05 * $total} break
+    }
+    if {$round > 1} {
+      set target(clk_sample) [expr {max($target(clk_sample), $first_target)}]
+    }
+    set first_target [expr {$round == 1 ? $target(clk_sample) : $first_target}]
     set target(clk_fabric) [dict get $means clk_fabric]
+    $begin_proc
     set added 0
     dict for {name group} $groups {
       lassign $group clock load_pin location pins

@@ -312,13 +312,14 @@ detailed_placement
 # tops up what the first one's estimate of a stage's delay left. The route
 # stage balances again on the router's wires.
 source flow/clock_balance.tcl
+proc no_step {} {}
 proc place_pads {} {
   connect_supplies
   detailed_placement
   estimate_parasitics -placement
 }
 estimate_parasitics -placement
-set padded [balance_clock_groups 2 clock_pad place_pads "cts"]
+set padded [balance_clock_groups 2 clock_pad no_step place_pads "cts"]
 puts "cts: $padded buffers added to balance the taps and gates"
 
 # Drive the clk_fabric tree from a buffer at its pin. The tree builder puts

@@ -267,7 +267,7 @@ split_clock_leaves 0.23 150
 # ECO round extracts them.
 source flow/clock_balance.tcl
 proc no_placement {} {}
-set balance_padded [balance_clock_groups 1 clock_eco_pad no_placement "eco"]
+set balance_padded [balance_clock_groups 1 clock_eco_pad no_placement no_placement "eco"]
 puts "eco: $balance_padded buffers added to balance the clock groups"
 pad_early_port_registers clk_sample 0.4
 pad_early_port_registers clk_fabric 0.4

@@ -57,8 +57,22 @@ proc place_and_route_changes {} {
 # wires as too fast: run 22's groups were within 0.23 ns there and spread
 # over 0.73 ns at sign-off, the western columns' gated groups latest, and the
 # hold repair that followed added 1,460 buffers on functional paths.
+# The buffers go in with the router told first and placement estimates in
+# force: insert_buffer on the router's parasitics stopped the step with a
+# floating-point exception.
 source flow/clock_balance.tcl
-set route_padded [balance_clock_groups 2 clock_route_pad place_and_route_changes "global route"]
+proc begin_route_changes {} {
+  global_route -start_incremental
+  estimate_parasitics -placement
+}
+proc route_changes {} {
+  global place_padding congestion
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $place_padding -right $place_padding
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $congestion
+  estimate_parasitics -global_routing
+}
+set route_padded [balance_clock_groups 2 clock_route_pad begin_route_changes route_changes "global route"]
 puts "global route: $route_padded buffers added to balance the clock groups on the routed wires"
 report_slack "after clock balancing"
 
