@@ -45,6 +45,11 @@ run what                           RTL     stage reached             WNS ns     
 22  gated pipeline, SRAM taps,     58ebf74 GDS, sign-off FAIL        -0.471      -1.652      +0.039      0          0 (deck)   654,310 (cells)
     groups balanced to the latest          (slack, record)
 23  run 22, clkbuf_1 balancing     58ebf74 global route, stopped     not reached not reached not reached GRT-0116   not run    not measured
+24  chains by clock group, groups  58ebf74 detailed route, stopped   -0.745      not taken   not taken   0          not run    not measured
+    balanced at global route and                                     (global
+    in the ECO                                                       route)
+25  run 24, balancing target at    58ebf74 second ECO round; build   -0.310      -0.9        +0.050      0          0 (router) not measured
+    the latest 5% of registers             lost before sign-off      (ECO STA)   (ECO STA)   (ECO STA)
 === ============================== ======= ========================= =========== =========== =========== ========== ========== ===============
 
 Records
@@ -85,7 +90,7 @@ Records
 * ``power_rtl.rst``: after release 1.0, the unused registers removed and the
   beat pipeline's data registers gated, with the estimate per group, the
   bench, coverage and mutant results and the synthesis counts.
-* ``power_recovery.rst``: runs 18 to 23, the logic power recovery after
+* ``power_recovery.rst``: runs 18 to 26, the logic power recovery after
   release 1.0, with ``power_recovery_signoff.txt``, the sign-off run on
   run 22 and its power breakdown.
 * ``backend_first_pass.rst``: the back end brought up on run 5.

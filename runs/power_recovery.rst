@@ -1,5 +1,5 @@
-Logic power recovery, runs 18 to 23
-====================================
+Logic power recovery, runs 18 to 26
+=====================================
 
 Release 1.0 (run 13) draws 206.91 mW at tt on the workload test. The power
 check adds the specification's 6 mW to each SRAM's own Liberty power, so the
@@ -179,3 +179,51 @@ Run 23 was run 22 with balancing chains of clkbuf_1, at half the power of a
 clkbuf_4 for the same delay in a chain (1.43 mW against 3.16 mW in the
 estimate), and three rounds. Its global route stopped on congestion after the
 setup repair (GRT-0116), so it was not taken further.
+
+Runs 24 and 25: scan chains by clock group, groups balanced again later
+-----------------------------------------------------------------------
+
+Of run 22's 2,927 hold buffers, 1,856 drove scan inputs: the chains were
+stitched by location alone and changed clock group 6,650 times, and every
+shift step between two gated trees needed hold delay. The rest sat on
+functional paths between consecutive gated stages. Run 22's clock groups,
+which the tree step had set within 0.23 ns of each other on placement
+parasitics, spread from 6.52 to 7.25 ns at sign-off, because the placement
+estimate takes the long trunk and branch wires as 0.18 to 0.63 ns faster
+than the extraction does; the global-route estimate was closer, 0.1 to
+0.3 ns faster.
+
+Three changes followed (commit 9c9b7f9):
+
+* ``flow/stitch.tcl`` orders the registers by band and by the net on their
+  clock pin, nearest neighbour within each group, and cuts the chains to
+  equal lengths. The chains change group 193 times in place of 6,650, and
+  their wire fell from 347 to 313 mm, though 167 shift hops are now longer
+  than 200 um (23 before).
+* ``flow/clock_balance.tcl`` holds the group balancing of the tree step and
+  runs it again after the first global route (on the router's estimate) and
+  once in each ECO round (on extracted parasitics).
+* Hold repair is left to global route, where the wires are better known.
+
+Run 24 took that flow. Its balancing target rose from 7.011 to 7.410 ns at
+global route, because one group that the first round overshot became the
+latest, and every other group was delayed after it. Setup after repair at
+global route was -0.745 ns. It had 1,693 hold buffers at global route
+against run 22's 2,882, but 7,855 antenna diodes against 7,145, 613 more of
+them on scan nets, whose hops are longer and no longer split by hold
+buffers. It was stopped in detailed routing.
+
+Run 25 (commit 3d950a3) sets the target at the group where the latest 5% of
+clk_sample's registers begin, and keeps later rounds from raising it. The
+tree step added 646 balancing buffers (targets 5.949 and 6.045 ns), global
+route 209 more (6.862 and 7.058 ns). At global route it had 1,296 hold
+buffers against run 22's 2,882, 7,393 diodes against 7,145, and 1,044
+instances fewer; setup was -0.115 ns after setup repair and -0.456 ns after
+antenna repair. Detailed routing ended with no violations. The first ECO
+round timed -0.648 ns on the extracted wires with the groups between 6.6 and
+7.47 ns (median 7.16 ns), added 88 balancing buffers and repaired to
+-0.295 ns; the second repaired to -0.310 ns, with hold at +0.050 ns at ff.
+Every remaining setup miss was channel 2's ingress from ``ing2_valid``,
+the E1 clock gate and ``active_index[8:6]``, as in run 22. The build of run
+25 was lost with its machine before the finishing step, so it has no
+sign-off run.
