@@ -74,6 +74,35 @@ proc open_stage {odb {unstitched 0}} {
   set_parasitic_estimates
 }
 
+# Until the tree is built, time each clock gate's enable against the clock
+# that the tree will bring it. A gate stands ahead of its own subtree, so the
+# tree reaches its clock pin about 1.5 ns before its registers' (0.87 to 2.11 ns
+# in run 26's tree, 1.67 ns for channel 2's E1 gate), while ideal clocks reach both at
+# once. Only the placement stages take this model; the constraints are not
+# changed by it.
+proc model_gate_clocks {} {
+  global gate_clock_lead
+  set pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp_*"] \
+    -filter "name == CLK"]
+  if {![llength $pins]} {
+    error "gate clocks: no clock gate found"
+  }
+  # A latency on a clock pin also reaches the pins behind it, so the
+  # registers are held at the ideal clock first
+  set_clock_latency 0.0 [all_registers -clock_pins]
+  set_clock_latency [expr {-$gate_clock_lead}] $pins
+  puts "gate clocks: [llength $pins] clock gate pins timed $gate_clock_lead ns early"
+}
+
+# The input ports that carry data, and the output ports
+proc data_inputs {} {
+  lsearch -all -inline -not -regexp [lmap port [all_inputs -no_clocks] {get_full_name $port}] \
+    {^(rst_sample_n|rst_fabric_n|scan_en|test_mode|scan_in.*)$}
+}
+proc data_outputs {} {
+  lsearch -all -inline -not -regexp [lmap port [all_outputs] {get_full_name $port}] {^scan_out.*$}
+}
+
 proc save_stage {odb} {
   file mkdir [file dirname $odb]
   write_db $odb

@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 open_stage $stages/6_stitch.odb
+model_gate_clocks
 set_routing_layers -signal $min_layer-$max_layer -clock met3-$max_layer
 
 # Give each tie cell its own loads

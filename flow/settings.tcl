@@ -43,6 +43,9 @@ set fabric_chains 1
 # Placement
 set place_density 0.35
 set place_padding 1
+set gate_clock_lead 1.5
+set port_path_margin 0.0
+set port_path_detour 1.5
 
 # Placement repair
 set fanout_limit 32
