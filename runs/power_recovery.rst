@@ -227,3 +227,61 @@ Every remaining setup miss was channel 2's ingress from ``ing2_valid``,
 the E1 clock gate and ``active_index[8:6]``, as in run 22. The build of run
 25 was lost with its machine before the finishing step, so it has no
 sign-off run.
+
+Runs 26 and 27: port paths laid straight
+----------------------------------------
+
+Run 26 is run 25's flow rebuilt from an empty build folder at 8 threads on
+commit 98701fb. It came out as run 25 did: balancing targets 5.949 and
+6.045 ns at the tree step, -0.648 ns on the extracted wires in the first ECO
+round. It was stopped there, since the rest was known from run 25.
+
+On run 26 at the tree step (placement parasitics), channel 2's E1 gate read
+-0.137 ns and ``active_index[8]`` -0.165 ns, while the E1 gates of the other
+channels had 1.3 to 2.4 ns to spare. The path from ``ing2_valid`` crossed
+the ingress unit three times: from the port at x = 11 um east to a nand2 at
+x = 1,458 um, west again to an o21ai at x = 378 um, and east to the gate at
+x = 1,599 um, 3.8 mm of wire for 1.6 mm of distance, with six long-wire
+buffers. The placer minimises wire length only, and these few control cells
+sit between the port-facing fold logic in the west and the E1 registers in
+the east. The gate's own clock pin is also reached before its registers':
+the tree step clocked the 92 gates 0.87 to 2.11 ns ahead of their registers'
+mean (1.67 ns for channel 2's E1 gate), which ideal clocks at placement do
+not show.
+
+Two attempts at the placement stage were set aside:
+
+* Timing-driven global placement (``global_placement -timing_driven``, with
+  and without the gates' early clock): the placer's own repair_design pass
+  had not finished its first reweighting after 23 CPU minutes, and was
+  stopped.
+* Net weights in the database (``dbNet setWeight``) left the placement
+  unchanged: the global placer does not read them.
+
+Run 27a laid the cells of every failing port path on the line from its port
+to its register after global placement, with the gates' clocks taken 2.0 ns
+early (and, by a fault in the model, the registers behind them too). It
+moved 489 cells that other paths also use, and left the slot manager 0.6 ns
+worse at placement, so it was not taken further.
+
+Run 27 (commit 0da0bed) times global placement and placement repair with
+each gate's clock pin 1.5 ns early and its registers at the ideal clock, and
+lays straight only the failing port paths that wander: those whose wire from
+cell to cell is over 1.5 times the direct distance plus 300 um. That took 6
+input paths (``ing1_valid``, ``ing2_valid``, ``ing3_valid`` to their
+``active_index[8]``, and ``htrans[1]`` to three phase registers) and 12
+paths to ``hrdata``, 92 cells in all. At the tree step, on placement
+parasitics:
+
+================================== ========== ==========
+endpoint                           run 26     run 27
+================================== ========== ==========
+channel 2 E1 gate                  -0.137     +1.326
+channel 2 ``active_index[8]``      -0.165     +0.458
+worst setup at ss                  -0.165     +0.138
+setup TNS at ss                    -0.47      0.00
+cell and SRAM area after repair    3,475,453  3,477,528
+================================== ========== ==========
+
+The worst endpoint of run 27 at that stage is channel 2's pending-descriptor
+gate, whose enable passes a 12-stage ripple from ``ing2_desc_length``.
