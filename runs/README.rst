@@ -3,7 +3,7 @@ Runs
 
 Each row is one run of the flow on the RTL at the commit named. Setup is at
 ss_100C_1v60 and hold at ff_n40C_1v95, both with ideal clocks up to
-placement, and from the sign-off command's extraction for runs 7 to 11, 13 to 17 and 22. Runs 19 and 21
+placement, and from the sign-off command's extraction for runs 7 to 11, 13 to 17, 22 and 27. Runs 19 and 21
 are timed at global route on the router's wires. Runs 14 to 17
 are the ECO revision, whose hold is timed with 60 ps of uncertainty. Synthesis runs
 are timed without wires, placement runs with placement parasitics. Area is the
@@ -50,6 +50,11 @@ run what                           RTL     stage reached             WNS ns     
     in the ECO                                                       route)
 25  run 24, balancing target at    58ebf74 second ECO round; build   -0.310      -0.9        +0.050      0          0 (router) not measured
     the latest 5% of registers             lost before sign-off      (ECO STA)   (ECO STA)   (ECO STA)
+26  run 25 rebuilt from an empty   58ebf74 first ECO round, stopped  -0.648      -9.1        -0.044      0          0 (router) not measured
+    build folder                                                     (ECO STA)   (ECO STA)   (ECO STA)
+27  wandering port paths laid      58ebf74 GDS, sign-off FAIL        +0.019      0.0         +0.026      0          0 (deck)   652,038 (cells)
+    straight, gates timed early            (electrical, record)
+    at placement
 === ============================== ======= ========================= =========== =========== =========== ========== ========== ===============
 
 Records

@@ -285,3 +285,48 @@ cell and SRAM area after repair    3,475,453  3,477,528
 
 The worst endpoint of run 27 at that stage is channel 2's pending-descriptor
 gate, whose enable passes a 12-stage ripple from ``ing2_desc_length``.
+
+Run 27 went on to the final layout at 8 threads. At global route it read
+-0.295 ns after antenna repair (run 26: -0.456 ns); the worst paths were now
+inside the slot manager, from the pending-descriptor registers of channel 2,
+which its gate clocks late, to slot manager registers on an early tap. The
+first ECO round read -0.447 ns on the extracted wires and balanced the
+groups to 7.740 ns (SRAM taps up to 1.0 ns early got pads); the second read
+-0.193 ns, balanced to 7.895 ns and repaired to -0.012 ns in the flow's
+timing. The full sign-off run (``signoff run signoff/ruian_scb.toml --out
+build/signoff_full``, excerpt in ``power_recovery_run27_signoff.txt``):
+
+* meets setup at ss in both modes: the pending setup row of run 22 is
+  removed, since nothing failed under it;
+* fails the electrical check: five pins exceed the 1.2 ns core-net
+  transition by at most 0.011 ns, at the inputs of ``clkbuf_split_48``,
+  ``clkbuf_split_49`` and ``clkbuf_split_102`` in the gated trees of
+  columns 1 and 2 and at two antenna diodes on the same nets. The second
+  ECO round still counted 13 transition and capacitance violators after its
+  sizing and splitting, and nothing repairs them after that.
+
+``make power-breakdown`` on that run:
+
+=========================== ======= ========= =========
+group                       cells   run 22 mW run 27 mW
+=========================== ======= ========= =========
+flip-flops                  8,859   17.04     16.99
+clock gates                 92      0.33      0.33
+clock buffers               2,637   19.37     21.47
+data buffers, long-wire     3,755   17.94     18.40
+data buffers, port          736     2.65      2.75
+data buffers, repair        2,810   2.14      2.27
+other combinational         48,786  13.18     13.23
+logic                               72.64     75.44
+=========================== ======= ========= =========
+
+The logic power, 75.44 mW, is under the goal of 87.0 mW. The clock buffers
+gained 2.1 mW over run 22: the balancing at global route and in both ECO
+rounds took the groups' target from 6.04 ns at the tree step to 7.90 ns.
+By a count of the final database (fill, taps and
+decap cells aside) run 27 holds 76,776 instances, 1,814 of them hold
+buffers and 8,497 antenna diodes, and 652,038 um2 of standard cells; both
+are above release 1.0's, as run 22's were.
+
+``doc/images/placement_run27.png`` is run 27's detailed placement, written by
+``make picture`` on its build (colours as in ``doc/images/placement.png``).

@@ -54,7 +54,7 @@ source.
 | scan chains | eight, shifting | eight shift correctly on the final netlist | eight shift correctly on the ECO netlist | make scan-shift |
 | control outputs after reset | never unknown | none unknown in six reset phases | same RTL | make x-check |
 | hand-off views | LEF pins equal the GDS, models agree with the block | passed (0.005 ns setup and hold, 0.010 ns clock-to-output) | passed | make check-views |
-| logic power at tt, `power_mw - macro_power_mw` | at most 87.0 mW (goal of release 1.1) | 102.42 mW; 72.64 mW on run 22, which is not signed off | 102.72 mW | signoff goals, make power-breakdown |
+| logic power at tt, `power_mw - macro_power_mw` | at most 87.0 mW (goal of release 1.1) | 102.42 mW; 75.44 mW on run 27, which is not signed off | 102.72 mW | signoff goals, make power-breakdown |
 | power at tt | planned 30 mW of logic, corrected to the measured figure | 206.91 mW: 102.42 mW logic, 104.49 mW SRAMs (their view's 44.49 mW plus the 6 mW per macro that the power check adds, an upper bound) | 207.21 mW | signoff power, make power-breakdown |
 
 The flow is one flat level, so the sign-off command's timing is already flat
@@ -120,12 +120,15 @@ Run 13 is the flow of commit 99cc207 on the RTL of commit 3b89ec9 (frozen,
 runs/rtl_freeze.rst). Run 17 is the ECO script of commit a3edba2 on run 13's
 database. Release 1.0, commit 08127f8, rebuilt both in a clean clone from an
 empty build folder to byte-identical databases, so every figure in this file
-holds for the release. Since then the RTL and the clock tree step have been
+holds for the release. Since then the RTL and the back end have been
 changed to recover logic power for release 1.1 (runs/power_rtl.rst,
-runs/power_recovery.rst). The base flow of this commit builds run 22, whose
-full sign-off run fails on setup (`signoff/pending`), so release 1.0 stays
-the signed-off design. The ECO revision has not been rebuilt on run 22. Where
-the table gives no other run, its figures are release 1.0's.
+runs/power_recovery.rst). The base flow of this commit builds run 27
+(runs/power_recovery.rst, "Runs 26 and 27"); its full sign-off run meets setup at ss and the logic power goal, and
+fails the electrical check on five pins that exceed the 1.2 ns transition by
+at most 0.011 ns (`signoff/pending`), so it is not signed off. Release 1.0 stays
+the signed-off design until release 1.1 is built. The ECO revision has not
+been rebuilt on the new base. Where the table gives no other run, its
+figures are release 1.0's.
 
 Closed: the specification and interface documents, the design review table,
 the Murphi models, the full-size RTL with all ten SRAMs, the testbench with
@@ -148,13 +151,18 @@ in about 9 minutes.
 
 Open:
 
-* Run 22 meets the logic power goal with 72.64 mW at tt, but misses setup
-  at ss by 0.471 ns on five port-path endpoints in channel 2's ingress, whose
-  clock arrives 0.45 ns before the mean arrival that the input delay counts
-  from. It also holds 76,757 instances against release 1.0's 74,583, and
-  654,310 um2 of cells against 631,190, mostly 2,927 hold buffers (221 in
-  run 13) on the direct paths between consecutive gated stages, whose trees
-  are balanced at ss only. Both misses are in `signoff/pending` and
+* Run 27 (commit 0da0bed's flow) meets setup at ss in its full sign-off
+  run: the port paths from `ing2_valid` that missed by 0.471 ns in run 22
+  are closed by laying wandering port paths straight after global placement
+  and timing the clock gates early until the tree is built. Its logic power
+  is 75.44 mW at tt, under the 87.0 mW goal. It fails the electrical check:
+  five pins on three nets of the column 1 and 2 gated trees, ahead of
+  clock split buffers, reach 1.211 ns against the 1.2 ns limit; the ECO
+  rounds do not repair transition after their last sizing. It holds 76,776
+  instances (fill, taps and decap aside, by the count in
+  runs/power_recovery.rst) against release 1.0's 74,583, and 652,038 um2 of
+  standard cells against 631,190, with 1,814 hold buffers and 8,497
+  antenna diodes. Both misses are in `signoff/pending` and
   runs/power_recovery.rst. Release 1.1 is not built.
 * The ECO revision's budget in `signoff/ruian_scb_eco.toml` is 3% of run 13's
   instances. It must be counted again on the base that release 1.1 takes.
