@@ -52,7 +52,7 @@ run what                           RTL     stage reached             WNS ns     
     the latest 5% of registers             lost before sign-off      (ECO STA)   (ECO STA)   (ECO STA)
 26  run 25 rebuilt from an empty   58ebf74 first ECO round, stopped  -0.648      -9.1        -0.044      0          0 (router) not measured
     build folder                                                     (ECO STA)   (ECO STA)   (ECO STA)
-27  wandering port paths laid      58ebf74 GDS, sign-off FAIL        +0.019      0.0         +0.026      0          0 (deck)   652,038 (cells)
+27  wandering port paths laid      58ebf74 GDS, sign-off FAIL        +0.019      0.0         +0.026      0          not known  652,038 (cells)
     straight, gates timed early            (electrical, record)
     at placement
 === ============================== ======= ========================= =========== =========== =========== ========== ========== ===============
@@ -95,7 +95,7 @@ Records
 * ``power_rtl.rst``: after release 1.0, the unused registers removed and the
   beat pipeline's data registers gated, with the estimate per group, the
   bench, coverage and mutant results and the synthesis counts.
-* ``power_recovery.rst``: runs 18 to 26, the logic power recovery after
+* ``power_recovery.rst``: runs 18 to 27, the logic power recovery after
   release 1.0, with ``power_recovery_signoff.txt``, the sign-off run on
   run 22 and its power breakdown.
 * ``backend_first_pass.rst``: the back end brought up on run 5.

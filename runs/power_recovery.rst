@@ -1,4 +1,4 @@
-Logic power recovery, runs 18 to 26
+Logic power recovery, runs 18 to 27
 =====================================
 
 Release 1.0 (run 13) draws 206.91 mW at tt on the workload test. The power
@@ -294,7 +294,10 @@ first ECO round read -0.447 ns on the extracted wires and balanced the
 groups to 7.740 ns (SRAM taps up to 1.0 ns early got pads); the second read
 -0.193 ns, balanced to 7.895 ns and repaired to -0.012 ns in the flow's
 timing. The full sign-off run (``signoff run signoff/ruian_scb.toml --out
-build/signoff_full``, excerpt in ``power_recovery_run27_signoff.txt``):
+build/signoff_full``, excerpt in ``power_recovery_run27_signoff.txt``) had
+passed every check through routing, but for the two below, when this record
+was written; its LVS, DRC, levels, goals, faults and record checks had not
+reported yet, so their results are not known here:
 
 * meets setup at ss in both modes: the pending setup row of run 22 is
   removed, since nothing failed under it;

@@ -124,7 +124,8 @@ holds for the release. Since then the RTL and the back end have been
 changed to recover logic power for release 1.1 (runs/power_rtl.rst,
 runs/power_recovery.rst). The base flow of this commit builds run 27
 (runs/power_recovery.rst, "Runs 26 and 27"); its full sign-off run meets setup at ss and the logic power goal, and
-fails the electrical check on five pins that exceed the 1.2 ns transition by
+fails the electrical check (its LVS, DRC, goals, faults and record checks had
+not reported when this file was written) on five pins that exceed the 1.2 ns transition by
 at most 0.011 ns (`signoff/pending`), so it is not signed off. Release 1.0 stays
 the signed-off design until release 1.1 is built. The ECO revision has not
 been rebuilt on the new base. Where the table gives no other run, its
