@@ -97,7 +97,8 @@ Records
   bench, coverage and mutant results and the synthesis counts.
 * ``power_recovery.rst``: runs 18 to 27, the logic power recovery after
   release 1.0, with ``power_recovery_signoff.txt``, the sign-off run on
-  run 22 and its power breakdown.
+  run 22 and its power breakdown, and ``power_recovery_run27_signoff.txt``,
+  the sign-off run on run 27.
 * ``backend_first_pass.rst``: the back end brought up on run 5.
 * ``backend_second_pass.rst``: a second pass on run 5 with split clock leaves
   and port buffers, which fixed clock-pin slew but broke port skew and hold;
