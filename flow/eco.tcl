@@ -253,6 +253,102 @@ proc pad_early_port_registers {clock limit} {
   puts "eco: $padded clock buffers ahead of early $clock port registers"
 }
 
+# Clock nets whose transition is over a bound. The sizing below skips clock
+# nets, and the base ECO then left the nets from two column gates to their
+# split tree buffers at 1.21 ns (run 27), over the 1.2 ns limit. The ECO
+# revision keeps the clock tree as it is and holds every net to 0.8 ns, so
+# the base brings its clock nets under that bound here, ahead of the
+# balancing, which then times the new drivers.
+proc clock_net_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet [$net getName]]] {
+    if {[get_property $pin direction] ne "input"} continue
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst} { set worst $slew }
+  }
+  return $worst
+}
+proc larger_size {master} {
+  global dont_use
+  if {![regexp {^(sky130_fd_sc_hd__(?:clkbuf|sdlclkp)_)(\d+)$} $master -> family size]} { return "" }
+  set best ""
+  foreach candidate [get_lib_cells */${family}*] {
+    set cell [get_name $candidate]
+    if {![regexp "^${family}(\\d+)\$" $cell -> other] || $other <= $size} continue
+    set excluded 0
+    foreach pattern $dont_use {
+      if {[string match $pattern $cell]} { set excluded 1 }
+    }
+    if {$excluded} continue
+    if {$best eq "" || $other < $best_size} {
+      set best $cell
+      set best_size $other
+    }
+  }
+  return $best
+}
+proc repair_clock_slew {bound label} {
+  global block
+  set dbu [$block getDbUnitsPerMicron]
+  if {![info exists ::balance_clock_pins]} { set ::balance_clock_pins {} }
+  worst_slack -max
+  set over {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set slew [clock_net_slew $net]
+    if {$slew > $bound} { lappend over [list $net $slew] }
+  }
+  set upsized 0
+  set buffered 0
+  foreach entry $over {
+    lassign $entry net slew
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
+    }
+    if {$driver eq "" || ![llength $loads] || [[[$driver getInst] getMaster] isBlock]} {
+      puts [format "eco: clock net %s at %.3f ns has no cell driver, left" [$net getName] $slew]
+      continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set larger [larger_size $master]
+    if {$larger ne ""} {
+      $inst swapMaster [[ord::get_db] findMaster $larger]
+      incr upsized
+      puts [format "eco: clock net %s at %.3f ns, %s from %s to %s" [$net getName] $slew [$inst getName] $master $larger]
+      continue
+    }
+    # The driver is at its largest: a clkbuf_16 takes the loads, beside a
+    # gate's output, or halfway to the loads' centre behind a buffer
+    set pins {}
+    foreach iterm $loads {
+      lappend pins [timer_pin $iterm]
+    }
+    lassign [$driver getAvgXY] ok x y
+    if {![string match sky130_fd_sc_hd__sdlclkp_* $master]} {
+      lassign [centre $loads] load_x load_y
+      set x [expr {($x + $load_x) / 2}]
+      set y [expr {($y + $load_y) / 2}]
+    }
+    incr buffered
+    set number $buffered
+    while {[$block findInst clock_slew_buf_$number] ne "NULL"} { incr number }
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [get_nets [$net getName]] -load_pins $pins \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name clock_slew_buf_$number -net_name clock_slew_net_$number
+    set new_net [sta::sta_to_db_net [get_nets -of_objects [lindex $pins 0]]]
+    $new_net setSigType CLOCK
+    lappend ::split_nets $net $new_net
+    puts [format "eco: clock net %s at %.3f ns, %s at its largest, clock_slew_buf_%d takes its %d loads" \
+      [$net getName] $slew $master $number [llength $loads]]
+  }
+  puts [format "eco: %s, %d clock nets over %.2f ns, %d drivers upsized, %d buffered" $label [llength $over] \
+    $bound $upsized $buffered]
+  return [llength $over]
+}
+
 global_route -start_incremental
 
 # Take the typical corner's 150 ps limit as 0.23 ns at the slow corner
@@ -266,11 +362,16 @@ split_clock_leaves 0.23 150
 # One round: the new buffers' nets have no extracted parasitics, and the next
 # ECO round extracts them.
 source flow/clock_balance.tcl
+set clock_slew_bound 0.7
+foreach pass {1 2 3} {
+  if {![repair_clock_slew $clock_slew_bound "clock slew pass $pass"]} break
+}
 proc no_placement {} {}
 set balance_padded [balance_clock_groups 1 clock_eco_pad no_placement no_placement "eco"]
 puts "eco: $balance_padded buffers added to balance the clock groups"
 pad_early_port_registers clk_sample 0.4
 pad_early_port_registers clk_fabric 0.4
+repair_clock_slew $clock_slew_bound "clock slew after the pads"
 foreach pass {1 2 3} {
   if {![upsize_drivers]} break
 }
