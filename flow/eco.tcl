@@ -290,7 +290,6 @@ proc larger_size {master} {
 proc repair_clock_slew {bound label} {
   global block
   set dbu [$block getDbUnitsPerMicron]
-  if {![info exists ::balance_clock_pins]} { set ::balance_clock_pins {} }
   worst_slack -max
   set over {}
   foreach net [$block getNets] {
@@ -323,8 +322,11 @@ proc repair_clock_slew {bound label} {
     # The driver is at its largest: a clkbuf_16 takes the loads, beside a
     # gate's output, or halfway to the loads' centre behind a buffer
     set pins {}
-    foreach iterm $loads {
-      lappend pins [timer_pin $iterm]
+    foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+      if {[lsearch -exact $loads [sta::sta_to_db_pin $pin]] >= 0} { lappend pins $pin }
+    }
+    if {[llength $pins] != [llength $loads]} {
+      error "eco: [llength $pins] timer pins for the [llength $loads] loads of clock net [$net getName]"
     }
     lassign [$driver getAvgXY] ok x y
     if {![string match sky130_fd_sc_hd__sdlclkp_* $master]} {
