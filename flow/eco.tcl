@@ -287,13 +287,19 @@ proc larger_size {master} {
   }
   return $best
 }
+# A net that gets a buffer keeps its extracted wire on the driver's side in
+# the timer until the next round extracts it, so it would read as over the
+# bound again: each round buffers a net once (run 28's first try chained four
+# clkbuf_16 on ten nets in one round). Upsizing changes no wire, and repeats.
+set clock_slew_buffered {}
+set clock_slew_count 0
 proc repair_clock_slew {bound label} {
   global block
   set dbu [$block getDbUnitsPerMicron]
   worst_slack -max
   set over {}
   foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
+    if {[$net getSigType] ne "CLOCK" || [dict exists $::clock_slew_buffered [$net getName]]} continue
     set slew [clock_net_slew $net]
     if {$slew > $bound} { lappend over [list $net $slew] }
   }
@@ -335,14 +341,16 @@ proc repair_clock_slew {bound label} {
       set y [expr {($y + $load_y) / 2}]
     }
     incr buffered
-    set number $buffered
-    while {[$block findInst clock_slew_buf_$number] ne "NULL"} { incr number }
+    set number [incr ::clock_slew_count]
+    while {[$block findInst clock_slew_buf_$number] ne "NULL"} { set number [incr ::clock_slew_count] }
     insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [get_nets [$net getName]] -load_pins $pins \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name clock_slew_buf_$number -net_name clock_slew_net_$number
     set new_net [sta::sta_to_db_net [get_nets -of_objects [lindex $pins 0]]]
     $new_net setSigType CLOCK
     lappend ::split_nets $net $new_net
+    dict set ::clock_slew_buffered [$net getName] 1
+    dict set ::clock_slew_buffered [$new_net getName] 1
     puts [format "eco: clock net %s at %.3f ns, %s at its largest, clock_slew_buf_%d takes its %d loads" \
       [$net getName] $slew $master $number [llength $loads]]
   }
