@@ -325,34 +325,66 @@ proc repair_clock_slew {bound label} {
       puts [format "eco: clock net %s at %.3f ns, %s from %s to %s" [$net getName] $slew [$inst getName] $master $larger]
       continue
     }
-    # The driver is at its largest: a clkbuf_16 takes the loads, beside a
-    # gate's output, or halfway to the loads' centre behind a buffer
-    set pins {}
+    # The driver is at its largest. A single load gets a clkbuf_16 halfway
+    # to it, or beside a gate's output. Several loads are cut in two halves
+    # along the longer side of their spread, each driven by a clkbuf_16 at
+    # its own centre: in run 28's second try, one clkbuf_16 halfway to the
+    # loads left the new nets at 0.78 to 1.10 ns, since the loads themselves
+    # spread over a millimetre.
+    set timer_pins {}
     foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
-      if {[lsearch -exact $loads [sta::sta_to_db_pin $pin]] >= 0} { lappend pins $pin }
+      dict set timer_pins [sta::sta_to_db_pin $pin] $pin
     }
-    if {[llength $pins] != [llength $loads]} {
-      error "eco: [llength $pins] timer pins for the [llength $loads] loads of clock net [$net getName]"
+    lassign [$driver getAvgXY] ok driver_x driver_y
+    if {[llength $loads] == 1 || [string match sky130_fd_sc_hd__sdlclkp_* $master]} {
+      if {![string match sky130_fd_sc_hd__sdlclkp_* $master]} {
+        lassign [centre $loads] load_x load_y
+        set driver_x [expr {($driver_x + $load_x) / 2}]
+        set driver_y [expr {($driver_y + $load_y) / 2}]
+      }
+      set groups [list [list $driver_x $driver_y $loads]]
+    } else {
+      set spread {}
+      foreach iterm $loads {
+        lassign [$iterm getAvgXY] ok x y
+        lappend spread [list $x $y $iterm]
+      }
+      set xs [lmap entry $spread {lindex $entry 0}]
+      set ys [lmap entry $spread {lindex $entry 1}]
+      set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+      set sorted [lsort -integer -index $axis $spread]
+      set half [expr {[llength $sorted] / 2}]
+      set groups {}
+      foreach part [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+        set iterms [lmap entry $part {lindex $entry 2}]
+        lassign [centre $iterms] x y
+        lappend groups [list $x $y $iterms]
+      }
     }
-    lassign [$driver getAvgXY] ok x y
-    if {![string match sky130_fd_sc_hd__sdlclkp_* $master]} {
-      lassign [centre $loads] load_x load_y
-      set x [expr {($x + $load_x) / 2}]
-      set y [expr {($y + $load_y) / 2}]
-    }
-    incr buffered
-    set number [incr ::clock_slew_count]
-    while {[$block findInst clock_slew_buf_$number] ne "NULL"} { set number [incr ::clock_slew_count] }
-    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [get_nets [$net getName]] -load_pins $pins \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name clock_slew_buf_$number -net_name clock_slew_net_$number
-    set new_net [sta::sta_to_db_net [get_nets -of_objects [lindex $pins 0]]]
-    $new_net setSigType CLOCK
-    lappend ::split_nets $net $new_net
     dict set ::clock_slew_buffered [$net getName] 1
-    dict set ::clock_slew_buffered [$new_net getName] 1
-    puts [format "eco: clock net %s at %.3f ns, %s at its largest, clock_slew_buf_%d takes its %d loads" \
-      [$net getName] $slew $master $number [llength $loads]]
+    foreach group $groups {
+      lassign $group x y iterms
+      set pins {}
+      foreach iterm $iterms {
+        if {![dict exists $timer_pins $iterm]} {
+          error "eco: no timer pin for a load of clock net [$net getName]"
+        }
+        lappend pins [dict get $timer_pins $iterm]
+      }
+      incr buffered
+      set number [incr ::clock_slew_count]
+      while {[$block findInst clock_slew_buf_$number] ne "NULL"} { set number [incr ::clock_slew_count] }
+      insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [get_nets [$net getName]] -load_pins $pins \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name clock_slew_buf_$number -net_name clock_slew_net_$number
+      set new_net [sta::sta_to_db_net [get_nets -of_objects [lindex $pins 0]]]
+      $new_net setSigType CLOCK
+      lappend ::split_nets $net $new_net
+      dict set ::clock_slew_buffered [$new_net getName] 1
+      puts [format "eco: clock net %s at %.3f ns, %s at its largest, clock_slew_buf_%d takes %d of its loads" \
+        [$net getName] $slew $master $number [llength $iterms]]
+    }
   }
   puts [format "eco: %s, %d clock nets over %.2f ns, %d drivers upsized, %d buffered" $label [llength $over] \
     $bound $upsized $buffered]
