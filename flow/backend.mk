@@ -5,7 +5,7 @@ SRAM_GDS := $(SRAM_KIT)/gds/$(SRAM).gds
 CELL_GDS := $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds
 SIGNOFF_CONFIG ?= signoff/ruian_scb.toml
 
-.PHONY: cts route eco final gds clock-report eco-report congestion-picture signoff
+.PHONY: cts route eco final gds clock-report eco-report congestion-picture clock-picture signoff
 
 # Clock tree, then timing repair with the tree's latencies
 cts: place
@@ -17,26 +17,32 @@ route: cts
 	$(STAGE) global_route $(STAGES)/11_global_route.odb flow/global_route.tcl flow/clock_balance.tcl $(TIMED) $(STAGES)/10_cts_repair.odb -- $(OPENROAD) flow/global_route.tcl
 	$(STAGE) detail_route $(STAGES)/12_detail_route.odb flow/detail_route.tcl flow/antenna.tcl $(TIMED) $(STAGES)/11_global_route.odb -- $(OPENROAD) flow/detail_route.tcl
 
-# ECO on the routed design, twice: extraction at the slow and fast corners,
-# then transition, setup and hold repair and an incremental route
-ECO_ROUNDS := 13_eco:12_detail_route 14_eco:13_eco
+# ECO on the routed design, three rounds: extraction at the slow and fast
+# corners, then transition, setup and hold repair and an incremental route.
+# Each round is output:input:clock buffering. The last round adds no clock
+# buffers, since nothing after it would time them on extracted wires: in
+# run 28's first build, a clkbuf_16 that the last round put on an SRAM tap
+# net made the SRAM's clock 0.8 ns later and broke hold by 0.54 ns at ss.
+ECO_ROUNDS := 13_eco:12_detail_route:1 14_eco:13_eco:1 15_eco:14_eco:0
+ECO_LAST := 15_eco
 
 eco: route
 	for round in $(ECO_ROUNDS); do \
-	  output=$${round%%:*}; input=$${round##*:}; \
+	  output=$${round%%:*}; rest=$${round#*:}; input=$${rest%%:*}; buffers=$${rest##*:}; \
 	  for corner in $(CORNERS); do \
 	    EXTRACT_DB=$(STAGES)/$$input.odb EXTRACT_CORNER=$$corner EXTRACT_SPEF=$(BUILD)/eco/$$input/$$corner.spef \
 	    $(STAGE) extract_$${input}_$$corner $(BUILD)/eco/$$input/$$corner.spef flow/extract.tcl $(FLOW) $(STAGES)/$$input.odb -- \
 	      $(OPENROAD) flow/extract.tcl || exit 1; \
 	  done; \
 	  ECO_INPUT=$(STAGES)/$$input.odb ECO_OUTPUT=$(STAGES)/$$output.odb ECO_SPEF_DIR=$(BUILD)/eco/$$input \
+	  ECO_CLOCK_BUFFERS=$$buffers \
 	  $(STAGE) $$output $(STAGES)/$$output.odb flow/eco.tcl flow/antenna.tcl flow/clock_balance.tcl $(TIMED) $(STAGES)/$$input.odb \
 	    $(foreach corner,$(CORNERS),$(BUILD)/eco/$$input/$(corner).spef) -- $(OPENROAD) flow/eco.tcl || exit 1; \
 	done
 
 # Fill, final checks and the hand-off database, DEF and netlist
 final: eco
-	$(STAGE) finish $(FINAL)/ruian_scb.odb flow/finish.tcl $(TIMED) $(STAGES)/14_eco.odb -- $(OPENROAD) flow/finish.tcl
+	$(STAGE) finish $(FINAL)/ruian_scb.odb flow/finish.tcl $(TIMED) $(STAGES)/$(ECO_LAST).odb -- $(OPENROAD) flow/finish.tcl
 
 # Layout, streamed from the final DEF with the SRAM and cell layouts
 gds: final
@@ -58,6 +64,10 @@ eco-report:
 
 congestion-picture:
 	QT_QPA_PLATFORM=offscreen openroad -gui -no_init -threads $(THREADS) scripts/congestion_picture.tcl
+
+# Clock tree picture of the final database (CLOCK_PICTURE_DB, CLOCK_PICTURE to change)
+clock-picture:
+	QT_QPA_PLATFORM=offscreen openroad -gui -no_init -threads $(THREADS) scripts/clock_tree_picture.tcl
 
 # Full sign-off of both revisions, each followed by the project's own checks.
 # The ECO revision starts from the base's final database and reads the base

@@ -293,6 +293,7 @@ proc larger_size {master} {
 # clkbuf_16 on ten nets in one round). Upsizing changes no wire, and repeats.
 set clock_slew_buffered {}
 set clock_slew_count 0
+set clock_buffers $::env(ECO_CLOCK_BUFFERS)
 proc repair_clock_slew {bound label} {
   global block
   set dbu [$block getDbUnitsPerMicron]
@@ -323,6 +324,11 @@ proc repair_clock_slew {bound label} {
       $inst swapMaster [[ord::get_db] findMaster $larger]
       incr upsized
       puts [format "eco: clock net %s at %.3f ns, %s from %s to %s" [$net getName] $slew [$inst getName] $master $larger]
+      continue
+    }
+    if {!$::clock_buffers} {
+      puts [format "eco: clock net %s at %.3f ns, %s at its largest, left: no later round would time a new buffer" \
+        [$net getName] $slew $master]
       continue
     }
     # The driver is at its largest. A single load gets a clkbuf_16 halfway
