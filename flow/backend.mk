@@ -19,23 +19,20 @@ route: cts
 
 # ECO on the routed design, three rounds: extraction at the slow and fast
 # corners, then transition, setup and hold repair and an incremental route.
-# Each round is output:input:clock buffering. The last round adds no clock
-# buffers, since nothing after it would time them on extracted wires: in
-# run 28's first build, a clkbuf_16 that the last round put on an SRAM tap
-# net made the SRAM's clock 0.8 ns later and broke hold by 0.54 ns at ss.
-ECO_ROUNDS := 13_eco:12_detail_route:1 14_eco:13_eco:1 15_eco:14_eco:0
+# Only the first round adds clock buffers (flow/eco.tcl), so that two
+# rounds extract and time them.
+ECO_ROUNDS := 13_eco:12_detail_route 14_eco:13_eco 15_eco:14_eco
 ECO_LAST := 15_eco
 
 eco: route
 	for round in $(ECO_ROUNDS); do \
-	  output=$${round%%:*}; rest=$${round#*:}; input=$${rest%%:*}; buffers=$${rest##*:}; \
+	  output=$${round%%:*}; input=$${round##*:}; \
 	  for corner in $(CORNERS); do \
 	    EXTRACT_DB=$(STAGES)/$$input.odb EXTRACT_CORNER=$$corner EXTRACT_SPEF=$(BUILD)/eco/$$input/$$corner.spef \
 	    $(STAGE) extract_$${input}_$$corner $(BUILD)/eco/$$input/$$corner.spef flow/extract.tcl $(FLOW) $(STAGES)/$$input.odb -- \
 	      $(OPENROAD) flow/extract.tcl || exit 1; \
 	  done; \
 	  ECO_INPUT=$(STAGES)/$$input.odb ECO_OUTPUT=$(STAGES)/$$output.odb ECO_SPEF_DIR=$(BUILD)/eco/$$input \
-	  ECO_CLOCK_BUFFERS=$$buffers \
 	  $(STAGE) $$output $(STAGES)/$$output.odb flow/eco.tcl flow/antenna.tcl flow/clock_balance.tcl $(TIMED) $(STAGES)/$$input.odb \
 	    $(foreach corner,$(CORNERS),$(BUILD)/eco/$$input/$(corner).spef) -- $(OPENROAD) flow/eco.tcl || exit 1; \
 	done

@@ -293,7 +293,12 @@ proc larger_size {master} {
 # clkbuf_16 on ten nets in one round). Upsizing changes no wire, and repeats.
 set clock_slew_buffered {}
 set clock_slew_count 0
-set clock_buffers $::env(ECO_CLOCK_BUFFERS)
+# Only the first round, on the detailed route, adds clock buffers; the two
+# rounds after it extract and time them. In run 28's first full build a
+# clkbuf_16 that the second and last round put on an SRAM tap net made the
+# SRAM's clock 0.8 ns later, which broke hold by 0.543 ns at ss; with a
+# third round that also timed it, setup still missed by 0.251 ns there.
+set clock_buffers [expr {[file tail $input] eq "12_detail_route.odb"}]
 proc repair_clock_slew {bound label} {
   global block
   set dbu [$block getDbUnitsPerMicron]
@@ -327,7 +332,7 @@ proc repair_clock_slew {bound label} {
       continue
     }
     if {!$::clock_buffers} {
-      puts [format "eco: clock net %s at %.3f ns, %s at its largest, left: no later round would time a new buffer" \
+      puts [format "eco: clock net %s at %.3f ns, %s at its largest, left: only the first round adds clock buffers" \
         [$net getName] $slew $master]
       continue
     }
