@@ -293,8 +293,8 @@ proc larger_size {master} {
 # clkbuf_16 on ten nets in one round). Upsizing changes no wire, and repeats.
 set clock_slew_buffered {}
 set clock_slew_count 0
-# Only the first round, on the detailed route, adds clock buffers, for
-# transition and for balance; the two rounds after it extract and time them. In run 28's first full build a
+# Only the first round, on the detailed route, adds clock buffers; the two
+# rounds after it extract and time them. In run 28's first full build a
 # clkbuf_16 that the second and last round put on an SRAM tap net made the
 # SRAM's clock 0.8 ns later, which broke hold by 0.543 ns at ss; with a
 # third round that also timed it, setup still missed by 0.251 ns there.
@@ -419,19 +419,9 @@ set clock_slew_bound 0.7
 foreach pass {1 2 3} {
   if {![repair_clock_slew $clock_slew_bound "clock slew pass $pass"]} break
 }
-# Balance in the first round only. Each balancing raises the target to the
-# latest groups, and the rest follow: in run 28's fifth try the group means
-# rose by about 0.2 ns a round, the register at the mean arrival, from which
-# the port budgets count, moved from 7.59 to 8.16 ns between the first and
-# second rounds' extractions, and the input path to channel 2's pending
-# gate, whose clock pin stays ahead of its group, went from +0.123 to
-# -0.253 ns, which sizing could not repair. The later rounds repair setup
-# and hold on the groups as they stand.
 proc no_placement {} {}
-if {$clock_buffers} {
-  set balance_padded [balance_clock_groups 1 clock_eco_pad no_placement no_placement "eco"]
-  puts "eco: $balance_padded buffers added to balance the clock groups"
-}
+set balance_padded [balance_clock_groups 1 clock_eco_pad no_placement no_placement "eco"]
+puts "eco: $balance_padded buffers added to balance the clock groups"
 pad_early_port_registers clk_sample 0.4
 pad_early_port_registers clk_fabric 0.4
 repair_clock_slew $clock_slew_bound "clock slew after the pads"
