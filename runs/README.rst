@@ -3,7 +3,7 @@ Runs
 
 Each row is one run of the flow on the RTL at the commit named. Setup is at
 ss_100C_1v60 and hold at ff_n40C_1v95, both with ideal clocks up to
-placement, and from the sign-off command's extraction for runs 7 to 11, 13 to 17, 22 and 27. Runs 19 and 21
+placement, and from the sign-off command's extraction for runs 7 to 11, 13 to 17, 22, 27 and 28. Runs 19 and 21
 are timed at global route on the router's wires. Runs 14 to 17
 are the ECO revision, whose hold is timed with 60 ps of uncertainty. Synthesis runs
 are timed without wires, placement runs with placement parasitics. Area is the
@@ -55,6 +55,9 @@ run what                           RTL     stage reached             WNS ns     
 27  wandering port paths laid      58ebf74 GDS, sign-off FAIL        +0.019      0.0         +0.026      0          not known  652,038 (cells)
     straight, gates timed early            (electrical, record)
     at placement
+28  run 27 with clock nets split   58ebf74 GDS, sign-off FAIL        -0.009      -0.009      +0.010      0          0 (deck)   652,965 (cells)
+    under 0.7 ns, three ECO                (slack, electrical,
+    rounds                                 record)
 === ============================== ======= ========================= =========== =========== =========== ========== ========== ===============
 
 Records
@@ -95,10 +98,12 @@ Records
 * ``power_rtl.rst``: after release 1.0, the unused registers removed and the
   beat pipeline's data registers gated, with the estimate per group, the
   bench, coverage and mutant results and the synthesis counts.
-* ``power_recovery.rst``: runs 18 to 27, the logic power recovery after
+* ``power_recovery.rst``: runs 18 to 28, the logic power recovery after
   release 1.0, with ``power_recovery_signoff.txt``, the sign-off run on
-  run 22 and its power breakdown, and ``power_recovery_run27_signoff.txt``,
-  the sign-off run on run 27.
+  run 22 and its power breakdown, ``power_recovery_run27_signoff.txt``,
+  the sign-off run on run 27, and ``power_recovery_run28_signoff.txt``, the
+  sign-off run on run 28; run 28's layout and clock tree pictures are
+  ``doc/images/layout_run28.png`` and ``doc/images/clock_tree_run28.png``.
 * ``backend_first_pass.rst``: the back end brought up on run 5.
 * ``backend_second_pass.rst``: a second pass on run 5 with split clock leaves
   and port buffers, which fixed clock-pin slew but broke port skew and hold;

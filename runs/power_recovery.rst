@@ -1,4 +1,4 @@
-Logic power recovery, runs 18 to 27
+Logic power recovery, runs 18 to 28
 =====================================
 
 Release 1.0 (run 13) draws 206.91 mW at tt on the workload test. The power
@@ -333,3 +333,129 @@ are above release 1.0's, as run 22's were.
 
 ``doc/images/placement_run27.png`` is run 27's detailed placement, written by
 ``make picture`` on its build (colours as in ``doc/images/placement.png``).
+
+Run 28: clock nets under 0.7 ns in the base ECO
+-----------------------------------------------
+
+Run 27's five slew misses sat on clock nets, which the base ECO's sizing
+skipped. Its tree holds more than those: the first ECO round of run 28,
+which repeats run 27 exactly up to the routed database (the same figures at
+every stage through global route), found 13 clock nets over 0.7 ns on the
+extracted wires, up to 1.207 ns: the leaf nets of the column 0 and 1 result
+and E4/E5 gates, the arbiter's column 1 launch tree, and the first nets
+below the five SRAM taps and two gate taps, all driven by a clkbuf_16. The
+ECO revision keeps the clock tree as it is and holds every net to 0.8 ns,
+so its script stops on such a net; the base must bring them under that
+bound itself.
+
+``flow/eco.tcl`` now runs ``repair_clock_slew`` before the clock groups
+are balanced, and once more after the port pads: a clock net over 0.7 ns
+at ss on the extracted wires gets its driver one size up (clkbuf, sdlclkp),
+and where the driver is at its largest, in the first ECO round only, its
+loads are cut in two halves along the longer side of their spread, each
+half driven by a clkbuf_16 at its own centre. The base ECO now has three
+rounds, so that two extractions time the new clock buffers. Five tries
+were made on run 28's routed database (the commit history of
+``flow/eco.tcl`` and ``flow/backend.mk``):
+
+1. one clkbuf_16 halfway to the loads, repeated while the net stayed over:
+   the timer keeps the net's extracted wire on the driver's side until the
+   next extraction, so each pass read it over again and chained four
+   clkbuf_16 on ten nets, and the balancing target rose from 7.740 to
+   8.156 ns. Stopped in the second round.
+2. one clkbuf_16 halfway, once a round: the next extraction read the new
+   nets at 0.78 to 1.10 ns, since the loads themselves spread over a
+   millimetre. Stopped in the second round.
+3. the loads cut in halves, once a round, two rounds: the first round split
+   the 13 nets with 26 clkbuf_16, the second split two halves again (0.749
+   and 0.781 ns) and left no transition violator. The sign-off run failed
+   hold by 0.543 ns at ss and 0.195 ns at ff, on ten address pins of
+   column 2's high SRAM: the second round's split of an SRAM tap net, which
+   it timed with the old wire on the driver's side, made that SRAM's clock
+   0.8 ns later. Routing failed on one met5 spacing marker between one of
+   the new clock nets and a signal net. Stopped after those checks.
+4. the same with a third round that adds no clock buffers: it repaired the
+   hold misses, but left setup at -0.251 ns at ss after its repair, from
+   the late SRAM clock. Stopped before sign-off.
+5. clock buffers in the first of three rounds only, the groups balanced in
+   every round (kept, commit cba9d72): the second and third rounds upsize
+   clock drivers and leave the two nets at 0.749 and 0.781 ns, which they
+   cannot size. Built to the GDS and signed off, below.
+6. as 5, with the groups balanced in the first round only, since each
+   round's balancing raised the target and moved the register at the mean
+   arrival, from which the port budgets count, from 7.59 to 8.16 ns
+   between the first and second rounds' extractions. The second round
+   stopped in setup repair with RSZ-0074 (no global route to both pins of
+   ``u_ingress_1/head_entry_valid``), so the change was reverted.
+
+=================================== ========== ==========
+ECO round, flow timing in ns        run 27     run 28
+=================================== ========== ==========
+first round, setup extracted        -0.447     -0.447
+first round, balancing target       7.740      7.659
+first round, setup after repair     +0.026     +0.015
+second round, setup extracted       -0.193     -0.070
+second round, balancing target      7.895      7.801
+second round, setup after repair    -0.012     +0.113
+third round, setup extracted        no round   -0.253
+third round, balancing target       no round   7.909
+third round, setup after repair     no round   -0.253
+third round, hold after repair, ff  no round   +0.050
+=================================== ========== ==========
+
+The third round's -0.253 ns is the input path from ``ing2_desc_length[2]``
+to channel 2's pending-descriptor gate, whose clock pin stands about 1.5 ns
+ahead of its registers. In the flow's session the register at the mean
+arrival, from which the input delay counts, stood at 8.16 ns; sizing did not
+move the path.
+
+The full sign-off run on run 28 (``make -k signoff THREADS=8`` in a clone
+that started at commit 37c1260 and was brought to cba9d72 before its ECO
+rounds ran again, the earlier stages, whose inputs those commits did not
+change, being kept; excerpt in ``power_recovery_run28_signoff.txt``) gave SIGNOFF FAIL, with 27
+checks passed, among them LVS, DRC (the kit's deck, density not checked),
+routing, antenna, IR drop, clocks, power and goals:
+
+* setup at ss in the functional mode: -0.009 ns, one endpoint, the same
+  pending-gate path (sign-off's own register at the mean arrival is earlier
+  than the flow's); the shift mode and every other corner pass;
+* transition: three pins at 1.201 ns against 1.2 ns, on the net into
+  ``u_arbiter/g_column[3].column_context[16]`` and its antenna diode; the
+  third round still counted 13 transition and capacitance violators after
+  its sizing, and adds buffers that no later round extracts;
+* record: open, as listed.
+
+Hold passes at every corner (+0.010 ns worst). The two clock nets that the
+later rounds left read 0.749 and 0.781 ns in the flow's third round, under
+the ECO revision's 0.8 ns; the base's 1.2 ns check does not show how close
+sign-off's extraction puts them. ``make power-breakdown`` on that run:
+
+=========================== ======= ========= =========
+group                       cells   run 27 mW run 28 mW
+=========================== ======= ========= =========
+flip-flops                  8,859   16.99     16.99
+clock gates                 92      0.33      0.33
+clock buffers               2,675   21.47     22.26
+data buffers, long-wire     3,755   18.40     18.39
+data buffers, port          736     2.75      2.75
+data buffers, repair        2,813   2.27      2.28
+other combinational         48,776  13.23     13.26
+logic                               75.44     76.27
+=========================== ======= ========= =========
+
+Logic power is 76.27 mW, under the 87.0 mW goal; the total is 180.77 mW, of
+which the SRAMs' 104.50 mW (their view's 44.50 mW and the 60 mW that the
+power check adds). The 26 clkbuf_16 of the clock-slew repair and the third
+round's balancing pads cost 0.8 mW of clock power. By a count of the final
+database (fill, taps and decap aside) run 28 holds 76,873 instances, 1,848
+of them hold buffers and 8,563 antenna diodes, and 652,965 um2 of standard
+cells, above release 1.0's 74,583 and 631,190 um2, as run 27 was.
+
+``doc/images/layout_run28.png`` is run 28's final placement by unit
+(``scripts/layout_picture.py`` on the final DEF, colours as in
+``doc/images/placement.png``). ``doc/images/clock_tree_run28.png`` is its
+clock tree (``make clock-picture``): the clock nets' wires in their layers'
+colours, tree buffers yellow, balancing, port and slew pads magenta, clock
+gates red, SRAMs outlined.
+
+.. image:: ../doc/images/clock_tree_run28.png

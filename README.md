@@ -54,7 +54,7 @@ source.
 | scan chains | eight, shifting | eight shift correctly on the final netlist | eight shift correctly on the ECO netlist | make scan-shift |
 | control outputs after reset | never unknown | none unknown in six reset phases | same RTL | make x-check |
 | hand-off views | LEF pins equal the GDS, models agree with the block | passed (0.005 ns setup and hold, 0.010 ns clock-to-output) | passed | make check-views |
-| logic power at tt, `power_mw - macro_power_mw` | at most 87.0 mW (goal of release 1.1) | 102.42 mW; 75.44 mW on run 27, which is not signed off | 102.72 mW | signoff goals, make power-breakdown |
+| logic power at tt, `power_mw - macro_power_mw` | at most 87.0 mW (goal of release 1.1) | 102.42 mW; 76.27 mW on run 28, which is not signed off | 102.72 mW | signoff goals, make power-breakdown |
 | power at tt | planned 30 mW of logic, corrected to the measured figure | 206.91 mW: 102.42 mW logic, 104.49 mW SRAMs (their view's 44.49 mW plus the 6 mW per macro that the power check adds, an upper bound) | 207.21 mW | signoff power, make power-breakdown |
 
 The flow is one flat level, so the sign-off command's timing is already flat
@@ -80,9 +80,10 @@ the mutant proof needs SymbiYosys (`sby`) with the Yices solver.
 | `make model` | the Murphi models of the slot protocol and the RMW pipeline |
 | `make picture` | the layout picture |
 | `make route` | clock tree, timing repair, global route with antenna repair, detailed route |
-| `make eco`, `make gds` | the base flow's two ECO rounds on extracted parasitics, then fill, final checks and the GDS |
+| `make eco`, `make gds` | the base flow's three ECO rounds on extracted parasitics (clock nets over 0.7 ns repaired in the first two), then fill, final checks and the GDS |
 | `make eco-revision-gds` | the ECO revision: three rounds of `eco/revision.tcl` on the base's final database (the first on the base sign-off run's parasitics), fill and the GDS under build/revision_eco |
 | `make congestion-picture` | the global-route congestion map (doc/images/congestion.png) |
+| `make clock-picture` | the clock tree picture of the final database: clock wires, tree buffers, balancing pads and gates (doc/images/clock_tree.png by default) |
 | `make handoff`, `make handoff REVISION=eco` | hand-off views of either revision (build/flow/handoff, build/revision_eco/handoff): GDS, abstract LEF, Liberty and SPEF for each corner, netlist, SDC for each mode |
 | `make check-views REVISION=base` or `eco` | the views checked as an integrator would: LEF against GDS pins, the netlist with each mode and corner, the models against the block |
 | `make signoff` | both revisions from a clean checkout: the base, its sign-off run and own checks, then the ECO revision, its sign-off run (`signoff/ruian_scb_eco.toml`) and own checks |
@@ -122,14 +123,15 @@ database. Release 1.0, commit 08127f8, rebuilt both in a clean clone from an
 empty build folder to byte-identical databases, so every figure in this file
 holds for the release. Since then the RTL and the back end have been
 changed to recover logic power for release 1.1 (runs/power_rtl.rst,
-runs/power_recovery.rst). The base flow of this commit builds run 27
-(runs/power_recovery.rst, "Runs 26 and 27"); its full sign-off run meets setup at ss and the logic power goal, and
-fails the electrical check (its LVS, DRC, goals, faults and record checks had
-not reported when this file was written) on five pins that exceed the 1.2 ns transition by
-at most 0.011 ns (`signoff/pending`), so it is not signed off. Release 1.0 stays
-the signed-off design until release 1.1 is built. The ECO revision has not
-been rebuilt on the new base. Where the table gives no other run, its
-figures are release 1.0's.
+runs/power_recovery.rst). The base flow of this commit builds run 28
+(runs/power_recovery.rst, "Run 28"); its full sign-off run
+(runs/power_recovery_run28_signoff.txt) passes 27 checks, LVS, DRC, routing,
+antenna, IR drop, clocks, power and the logic power goal among them, and
+fails by 9 ps of setup on one port path and 1 ps of transition on one net
+(`signoff/pending`), so it is not signed off. Release 1.0 stays the
+signed-off design until release 1.1 is built. The ECO revision has not been
+signed off on the new base. Where the table gives no other run, its figures
+are release 1.0's.
 
 Closed: the specification and interface documents, the design review table,
 the Murphi models, the full-size RTL with all ten SRAMs, the testbench with
@@ -152,21 +154,31 @@ in about 9 minutes.
 
 Open:
 
-* Run 27 (commit 0da0bed's flow) meets setup at ss in its full sign-off
-  run: the port paths from `ing2_valid` that missed by 0.471 ns in run 22
-  are closed by laying wandering port paths straight after global placement
-  and timing the clock gates early until the tree is built. Its logic power
-  is 75.44 mW at tt, under the 87.0 mW goal. It fails the electrical check:
-  five pins on three nets of the column 1 and 2 gated trees, ahead of
-  clock split buffers, reach 1.211 ns against the 1.2 ns limit; the ECO
-  rounds do not repair transition after their last sizing. It holds 76,776
-  instances (fill, taps and decap aside, by the count in
-  runs/power_recovery.rst) against release 1.0's 74,583, and 652,038 um2 of
-  standard cells against 631,190, with 1,814 hold buffers and 8,497
-  antenna diodes. Both misses are in `signoff/pending` and
-  runs/power_recovery.rst. Release 1.1 is not built.
-* The ECO revision's budget in `signoff/ruian_scb_eco.toml` is 3% of run 13's
-  instances. It must be counted again on the base that release 1.1 takes.
+* Run 28 (the flow of this commit, 8 threads) is run 27 with a base ECO
+  that repairs clock nets: run 27's tree held 13 clock nets over 0.7 ns on
+  the extracted wires, up to 1.207 ns, and five of their pins failed the
+  1.2 ns transition at sign-off. The ECO revision keeps the clock tree and
+  holds nets to 0.8 ns, so the base must bring them under it. The first of
+  now three ECO rounds cuts the loads of each such net in halves, each
+  behind a clkbuf_16 at its centre, and the two later rounds time them.
+  Run 28's sign-off run fails by 0.009 ns of setup at ss, on the input
+  path from `ing2_desc_length[2]` to channel 2's pending-descriptor clock
+  gate, and by 0.001 ns of transition on one data net that the last ECO
+  round left; hold passes (+0.010 ns), and logic power is 76.27 mW at tt,
+  under the 87.0 mW goal (180.77 mW in all). Six tries of the clock-net
+  repair are recorded with their causes in runs/power_recovery.rst; one
+  that balanced the clock groups only in the first ECO round stopped with
+  RSZ-0074 in the second and was reverted.
+* Run 28 holds 76,873 instances (fill, taps and decap aside, by the count
+  in runs/power_recovery.rst) against release 1.0's 74,583, and 652,965 um2
+  of standard cells against 631,190, with 1,848 hold buffers, 8,563
+  antenna diodes and 2,900 clock buffers: the gated trees of the power
+  change need hold buffers between consecutive stages and balancing pads
+  ahead of each gate. These are bars of release 1.1, not of the sign-off
+  limits, and are not met.
+* The ECO revision's budget in `signoff/ruian_scb_eco.toml` is 3% of run
+  28's instances (2,306). The revision itself has not been signed off on
+  the new base.
 * The ECO revision's first round reads the base sign-off run's SPEF, whose
   header holds the date, so every new base sign-off run makes that round
   run again (18 minutes in the release clone) although nothing else changed.
