@@ -459,3 +459,14 @@ colours, tree buffers yellow, balancing, port and slew pads magenta, clock
 gates red, SRAMs outlined.
 
 .. image:: ../doc/images/clock_tree_run28.png
+
+The same ``make -k signoff`` went on to the ECO revision on run 28's
+database, and its first round ran through when this record was written: it
+read no clock net over the revision's 0.8 ns on the base sign-off run's
+parasitics (its script stops on one), found 2,971 data pins over 0.8 ns,
+upsized 251 drivers, split the nets whose drivers were at their largest,
+repaired hold to +0.040 ns at ff with the revision's 60 ps, and left setup
+at -0.139 ns at ss on the same pending-gate path as the base. It touched
+1,192 cells in that round, against the budget of 2,306 for the whole
+revision. Its later rounds and its sign-off run had not finished when the
+session's work stopped, so the revision is not signed off on run 28.

@@ -177,8 +177,10 @@ Open:
   ahead of each gate. These are bars of release 1.1, not of the sign-off
   limits, and are not met.
 * The ECO revision's budget in `signoff/ruian_scb_eco.toml` is 3% of run
-  28's instances (2,306). The revision itself has not been signed off on
-  the new base.
+  28's instances (2,306). The revision has not been signed off on the new
+  base: its first round on run 28 met no clock net over 0.8 ns, touched
+  1,192 cells and kept the base's setup miss (-0.139 ns at ss in its own
+  timing); its later rounds did not finish (runs/power_recovery.rst).
 * The ECO revision's first round reads the base sign-off run's SPEF, whose
   header holds the date, so every new base sign-off run makes that round
   run again (18 minutes in the release clone) although nothing else changed.
