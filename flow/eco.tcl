@@ -425,6 +425,11 @@ puts "eco: $balance_padded buffers added to balance the clock groups"
 pad_early_port_registers clk_sample 0.4
 pad_early_port_registers clk_fabric 0.4
 repair_clock_slew $clock_slew_bound "clock slew after the pads"
+# The last round's sizing has no later round to catch a net that sign-off's
+# extraction reads a little slower: run 28 missed by 1 ps on a nand2_1 that
+# the flow read under 1.2 ns. It sizes against 1.15 ns.
+set last_round [expr {[file tail $output] eq "15_eco.odb"}]
+if {$last_round} { set_max_transition 1.15 [current_design] }
 foreach pass {1 2 3} {
   if {![upsize_drivers]} break
 }
@@ -458,6 +463,7 @@ dict for {name record} $full_drivers {
     -buffer_name eco_split_$split -net_name eco_split_net_$split
   puts [format "eco: %s split by eco_split_%d at (%.1f, %.1f)" [$net getName] $split $x $y]
 }
+if {$last_round} { set_max_transition 1.2 [current_design] }
 count_violators "after upsizing and splitting"
 report_slack "after upsizing and splitting"
 
@@ -468,6 +474,46 @@ report_slack "after upsizing and splitting"
 # its own session: a path at +0.053 ns here read -0.011 ns there (run 11).
 repair_timing -setup -skip_buffering -skip_gate_cloning -skip_pin_swap -setup_margin 0.12
 report_slack "after setup repair"
+
+# A clock gate whose enable comes from an input port and still misses setup
+# gets one clock pad ahead of its clock pin in the last round: sizing cannot
+# shorten the ripple from the port, and the gate's pin stands about 1.5 ns
+# ahead of its registers (run 28: ing2_desc_length[2] to channel 2's pending
+# gate, -0.253 ns in the flow and -0.009 ns in sign-off, whose register at
+# the mean arrival sits earlier).
+if {$last_round} {
+  set gate_pads 0
+  set dbu [$block getDbUnitsPerMicron]
+  set inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs -no_clocks] {get_full_name $port}] \
+    {^(rst_sample_n|rst_fabric_n|scan_en|test_mode|scan_in.*)$}]
+  set gates {}
+  foreach path_end [find_timing_paths -from [get_ports $inputs] -path_delay max -group_path_count 1000 \
+                      -endpoint_path_count 1 -slack_max 0.0] {
+    set pin [$path_end pin]
+    if {[get_property $pin is_port]} continue
+    set cell [get_cells -of_objects $pin]
+    if {![string match sky130_fd_sc_hd__sdlclkp_* [get_property $cell ref_name]]} continue
+    dict set gates [get_full_name $cell] $cell
+  }
+  dict for {name cell} $gates {
+    set clock_pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+    set iterm [sta::sta_to_db_pin $clock_pin]
+    set net [$iterm getNet]
+    lassign [$iterm getAvgXY] ok x y
+    incr gate_pads
+    lappend ::split_nets $net
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -net [$net getName] -load_pins $clock_pin \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name clock_gate_pad_$gate_pads -net_name clock_gate_pad_net_$gate_pads
+    [$iterm getNet] setSigType CLOCK
+    puts "eco: $name, enable from a port short of setup, one clock pad ahead of its clock pin"
+  }
+  puts "eco: $gate_pads clock gates padded"
+  if {$gate_pads} {
+    repair_timing -setup -skip_buffering -skip_gate_cloning -skip_pin_swap -setup_margin 0.12
+    report_slack "after the gate pads and setup repair"
+  }
+}
 repair_timing -hold -hold_margin 0.05
 report_slack "after hold repair"
 
