@@ -3,7 +3,7 @@ Runs
 
 Each row is one run of the flow on the RTL at the commit named. Setup is at
 ss_100C_1v60 and hold at ff_n40C_1v95, both with ideal clocks up to
-placement, and from the sign-off command's extraction for runs 7 to 11, 13 to 17, 22, 27 and 28. Runs 19 and 21
+placement, and from the sign-off command's extraction for runs 7 to 11, 13 to 17, 22 and 27 to 29. Runs 19 and 21
 are timed at global route on the router's wires. Runs 14 to 17
 are the ECO revision, whose hold is timed with 60 ps of uncertainty. Synthesis runs
 are timed without wires, placement runs with placement parasitics. Area is the
@@ -58,6 +58,9 @@ run what                           RTL     stage reached             WNS ns     
 28  run 27 with clock nets split   58ebf74 GDS, sign-off FAIL        -0.009      -0.009      +0.010      0          0 (deck)   652,965 (cells)
     under 0.7 ns, three ECO                (slack, electrical,
     rounds                                 record)
+29  run 28, last ECO round sizes  58ebf74 GDS; sign-off slack and  +0.089      0.0         +0.010      0          not run    not measured
+    to 1.15 ns, pads a port-fed            electrical only: pass
+    gate
 === ============================== ======= ========================= =========== =========== =========== ========== ========== ===============
 
 Records
@@ -98,11 +101,12 @@ Records
 * ``power_rtl.rst``: after release 1.0, the unused registers removed and the
   beat pipeline's data registers gated, with the estimate per group, the
   bench, coverage and mutant results and the synthesis counts.
-* ``power_recovery.rst``: runs 18 to 28, the logic power recovery after
+* ``power_recovery.rst``: runs 18 to 29, the logic power recovery after
   release 1.0, with ``power_recovery_signoff.txt``, the sign-off run on
   run 22 and its power breakdown, ``power_recovery_run27_signoff.txt``,
   the sign-off run on run 27, and ``power_recovery_run28_signoff.txt``, the
-  sign-off run on run 28; run 28's layout and clock tree pictures are
+  sign-off run on run 28, and ``power_recovery_run29_signoff.txt``, the
+  slack and electrical checks on run 29; run 28's layout and clock tree pictures are
   ``doc/images/layout_run28.png`` and ``doc/images/clock_tree_run28.png``.
 * ``backend_first_pass.rst``: the back end brought up on run 5.
 * ``backend_second_pass.rst``: a second pass on run 5 with split clock leaves

@@ -1,4 +1,4 @@
-Logic power recovery, runs 18 to 28
+Logic power recovery, runs 18 to 29
 =====================================
 
 Release 1.0 (run 13) draws 206.91 mW at tt on the workload test. The power
@@ -470,3 +470,26 @@ at -0.139 ns at ss on the same pending-gate path as the base. It touched
 1,192 cells in that round, against the budget of 2,306 for the whole
 revision. Its later rounds and its sign-off run had not finished when the
 session's work stopped, so the revision is not signed off on run 28.
+
+Run 29: the last ECO round's margins
+------------------------------------
+
+Run 29 is run 28 with two changes to the last of the three ECO rounds
+(``flow/eco.tcl``): it sizes data nets against 1.15 ns in place of 1.2 ns,
+since no later round catches a net that sign-off's extraction reads a
+little slower (run 28 missed by 1 ps on a nand2_1 that the flow read under
+the limit); and a clock gate whose enable comes from an input port and
+still misses setup after sizing gets one clkbuf_4 ahead of its clock pin,
+since sizing cannot shorten the ripple from ``ing2_desc_length`` and the
+gate's pin stands about 1.5 ns ahead of its registers. The first two rounds
+repeat run 28's.
+
+The last round padded that one gate (channel 2's pending-descriptor gate);
+the flow then read -0.071 ns at ss, from -0.253 ns, and hold +0.050 ns at
+ff. Sign-off's slack and electrical checks alone on run 29 (``signoff run
+signoff/ruian_scb.toml --only slack,electrical``, excerpt in
+``power_recovery_run29_signoff.txt``) found no miss: setup +0.089 ns at ss,
+hold +0.010 ns, no pin over 1.2 ns; what failed there was only run 28's
+pending rows, which had nothing under them and are removed. The full
+sign-off run, the ECO revision, the record and the power breakdown were not
+run on run 29 in this session.

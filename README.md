@@ -54,7 +54,7 @@ source.
 | scan chains | eight, shifting | eight shift correctly on the final netlist | eight shift correctly on the ECO netlist | make scan-shift |
 | control outputs after reset | never unknown | none unknown in six reset phases | same RTL | make x-check |
 | hand-off views | LEF pins equal the GDS, models agree with the block | passed (0.005 ns setup and hold, 0.010 ns clock-to-output) | passed | make check-views |
-| logic power at tt, `power_mw - macro_power_mw` | at most 87.0 mW (goal of release 1.1) | 102.42 mW; 76.27 mW on run 28, which is not signed off | 102.72 mW | signoff goals, make power-breakdown |
+| logic power at tt, `power_mw - macro_power_mw` | at most 87.0 mW (goal of release 1.1) | 102.42 mW; 76.27 mW on run 28, which is not signed off (run 29 not measured) | 102.72 mW | signoff goals, make power-breakdown |
 | power at tt | planned 30 mW of logic, corrected to the measured figure | 206.91 mW: 102.42 mW logic, 104.49 mW SRAMs (their view's 44.49 mW plus the 6 mW per macro that the power check adds, an upper bound) | 207.21 mW | signoff power, make power-breakdown |
 
 The flow is one flat level, so the sign-off command's timing is already flat
@@ -123,12 +123,16 @@ database. Release 1.0, commit 08127f8, rebuilt both in a clean clone from an
 empty build folder to byte-identical databases, so every figure in this file
 holds for the release. Since then the RTL and the back end have been
 changed to recover logic power for release 1.1 (runs/power_rtl.rst,
-runs/power_recovery.rst). The base flow of this commit builds run 28
-(runs/power_recovery.rst, "Run 28"); its full sign-off run
-(runs/power_recovery_run28_signoff.txt) passes 27 checks, LVS, DRC, routing,
-antenna, IR drop, clocks, power and the logic power goal among them, and
-fails by 9 ps of setup on one port path and 1 ps of transition on one net
-(`signoff/pending`), so it is not signed off. Release 1.0 stays the
+runs/power_recovery.rst). The base flow of this commit builds run 29
+(runs/power_recovery.rst, "Run 29"). Its one difference from run 28 is in the
+last ECO round. Run 28's full sign-off run
+(runs/power_recovery_run28_signoff.txt) passed 27 checks, among them LVS,
+DRC, routing, antenna, IR drop, clocks, power and the logic power goal. It
+failed by 9 ps of setup on one port path and by 1 ps of transition on one
+net. On run 29 only the slack and electrical checks have been run
+(runs/power_recovery_run29_signoff.txt). They pass: setup +0.089 ns at ss,
+hold +0.010 ns, no pin over 1.2 ns. No full sign-off run has been made on
+run 29, so it is not signed off. Release 1.0 stays the
 signed-off design until release 1.1 is built. The ECO revision has not been
 signed off on the new base. Where the table gives no other run, its figures
 are release 1.0's.
@@ -165,7 +169,10 @@ Open:
   path from `ing2_desc_length[2]` to channel 2's pending-descriptor clock
   gate, and by 0.001 ns of transition on one data net that the last ECO
   round left; hold passes (+0.010 ns), and logic power is 76.27 mW at tt,
-  under the 87.0 mW goal (180.77 mW in all). Six tries of the clock-net
+  under the 87.0 mW goal (180.77 mW in all). Run 29's last ECO round sizes
+  data nets against 1.15 ns and puts one clock pad ahead of that gate; the
+  slack and electrical checks pass on it, and its full sign-off run, ECO
+  revision, record and power breakdown are still to be made. Six tries of the clock-net
   repair are recorded with their causes in runs/power_recovery.rst; one
   that balanced the clock groups only in the first ECO round stopped with
   RSZ-0074 in the second and was reverted.
