@@ -12,6 +12,9 @@ foreach part {clocks environment sample_ports fabric_ports test_ports crossings}
   source [file join $constraints $part.sdc]
 }
 
-# Leave out scan_en into clk_fabric at the functional periods. It changes only
-# in shift, where both clocks run at one period and the shift mode times it.
+# Leave out scan_en into clk_fabric. Both timed modes hold scan_en constant by
+# case analysis, so no mode times its changes. This file reads it live only so
+# that its nets get hold repair against clk_sample, the clock of its input
+# delay; into clk_fabric the sole relation would be the 2.5 ns edge gap of the
+# unrelated 12.5 ns and 20 ns periods, which no operation of the port has.
 set_false_path -from [get_ports scan_en] -to [get_clocks clk_fabric]

@@ -50,6 +50,13 @@ module scb_regs_sample (
   reg  [15:0]  first_q;
   reg  [15:0]  later_q;
   reg  [15:0]  passes_q;
+  wire [15:0]  noslot_next;
+  wire [15:0]  false_match_next;
+  wire [15:0]  stale_next;
+  wire [15:0]  timeouts_next;
+  wire [15:0]  first_next;
+  wire [15:0]  later_next;
+  wire [15:0]  passes_next;
   wire         snapshot_capture;
   wire         snapshot_clk;
   reg          request_q;
@@ -72,10 +79,14 @@ module scb_regs_sample (
   // receive configuration
   assign config_load = ready_q && fabric_ready_sync && config_request_sync != ack_q;
 
+  // While the ready flag is low, the acknowledge follows the request toggle
+  // without loading. The reset clears only this side of the handshake, and the
+  // held copy may still hold the values of the last handshake before it; the
+  // fabric side sends its current values once it sees the ready flag again.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ack_q <= 1'b0;
-    end else if (config_load) begin
+    end else if (!ready_q || config_load) begin
       ack_q <= config_request_sync;
     end
   end
@@ -113,6 +124,17 @@ module scb_regs_sample (
     end
   end
 
+  // The slot manager registers its events at the edge that updates the slot
+  // records, one edge before they are counted here. The counters' next values
+  // therefore belong to the same sample cycle as slot_state and slot_copies.
+  assign noslot_next = noslot_q + {13'd0, noslot_count};
+  assign false_match_next = false_match_q + {15'd0, event_false_match};
+  assign stale_next = stale_q + {15'd0, event_stale};
+  assign timeouts_next = timeouts_q + {13'd0, timeout_count};
+  assign first_next = first_q + {13'd0, first_count};
+  assign later_next = later_q + {13'd0, later_count};
+  assign passes_next = passes_q + {15'd0, event_pass};
+
   // update counters
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -128,13 +150,13 @@ module scb_regs_sample (
       for (c = 0; c < 4; c = c + 1) begin
         overflow_q[16*c +: 16] <= overflow_q[16*c +: 16] + {15'd0, event_overflow[c]};
       end
-      noslot_q <= noslot_q + {13'd0, noslot_count};
-      false_match_q <= false_match_q + {15'd0, event_false_match};
-      stale_q <= stale_q + {15'd0, event_stale};
-      timeouts_q <= timeouts_q + {13'd0, timeout_count};
-      first_q <= first_q + {13'd0, first_count};
-      later_q <= later_q + {13'd0, later_count};
-      passes_q <= passes_q + {15'd0, event_pass};
+      noslot_q <= noslot_next;
+      false_match_q <= false_match_next;
+      stale_q <= stale_next;
+      timeouts_q <= timeouts_next;
+      first_q <= first_next;
+      later_q <= later_next;
+      passes_q <= passes_next;
     end
   end
 
@@ -158,8 +180,11 @@ module scb_regs_sample (
 
   // The snapshot has no reset, because a sample reset could otherwise change
   // it while the fabric side copies it. The fabric reads it only after a request.
+  // The overflow events enter the counters at the edge where the slot manager
+  // acts on the drop, so those counters are taken as they stand; the others
+  // are taken with this cycle's events added.
   always @(posedge snapshot_clk) begin
-    snapshot_q <= {passes_q, later_q, first_q, timeouts_q, stale_q, false_match_q, noslot_q, overflow_q, slot_copies, slot_state};
+    snapshot_q <= {passes_next, later_next, first_next, timeouts_next, stale_next, false_match_next, noslot_next, overflow_q, slot_copies, slot_state};
   end
 
   assign window_us = window_q;
