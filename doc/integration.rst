@@ -206,10 +206,14 @@ register nearest the mean arrival.
      - ``clk_fabric``
      -
      - 10 ns
-   * - ``scan_in[6:0]``, ``scan_out[6:0]``, ``scan_en``, ``test_mode``
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
      - ``clk_sample``
      - 2.5 ns
      - 2.5 ns
+   * - ``scan_en``, ``test_mode``
+     - none
+     - constant in both timed modes, changes not timed
+     -
    * - ``scan_in[7]``, ``scan_out[7]``
      - ``clk_fabric``
      - 4.0 ns
@@ -219,8 +223,8 @@ register nearest the mean arrival.
      - at most 12.5 ns to the block's registers, no hold check
      -
 
-The scan ports have a fifth of their clock's period. In scan shift all ports
-have 10 ns, a fifth of 50 ns. Sign-off drove each input from
+The scan data ports have a fifth of their clock's period. In scan shift every
+timed port has 10 ns, a fifth of 50 ns. Sign-off drove each input from
 sky130_fd_sc_hd__buf_4 and loaded each output with 30 fF. The hand-off SDC
 and timing models leave the drivers out, and your drivers take their place.
 

@@ -9,7 +9,7 @@ edge. Everything on the west and east edges is synchronous to ``clk_sample``
 (80 MHz), and the register port to ``clk_fabric`` (50 MHz). The two clocks are
 asynchronous. In the port names, c is the channel, 0 to 3.
 
-The block has one parameter, ``FIFO_DEPTH`` (4 to 16, default 8), which sets
+The block has one parameter, ``FIFO_DEPTH`` (4 to 16, default 4), which sets
 the conflict FIFO of each channel and can be read in ``PARAMS``. The slot
 rules and fixed-point rules that decide the data and header values at egress
 are given in the Ruian-SCB specification, sections "Slot rules" and
@@ -493,7 +493,9 @@ Register map
 ``ID`` reads "SCB1" in ASCII. ``SAMPLE_READY`` is 1 while the sample domain is
 out of reset, seen through a synchronizer. ``CONFIG_BUSY`` is 1 while a written
 configuration value has not yet reached the sample domain, and while
-``SAMPLE_READY`` is 0. The first read after a reset therefore returns 0x2 until
+``SAMPLE_READY`` is 0. Every write to ``WINDOW`` or ``TIMEOUT`` that selects
+one of the register's defined bytes sets it, also one that leaves the value
+unchanged. The first read after a reset therefore returns 0x2 until
 the sample domain is seen ready and the configuration has been sent again.
 
 The slot states in ``SLOTS`` are 0 free, 1 filling, 2 held and 3 retiring. The
@@ -506,6 +508,10 @@ through a snapshot into shadow registers. A read returns the latest snapshot,
 in which all counters and ``SLOTS`` were copied in the same sample cycle. Two
 reads can return different snapshots. The shadows keep their values through a
 sample reset until the next snapshot, and are cleared by the fabric reset.
+The first snapshot after a reset comes at most 20 ``clk_fabric`` cycles after
+``ing_ready`` rises or ``rst_fabric_n`` is released. Until then a read can
+return a snapshot taken before the reset ended, or 0 after a fabric reset, and
+from then on the counter latency under "Latencies" applies.
 
 Event timing
 ============
@@ -543,8 +549,7 @@ microsecond of its bound can go either way.
 Latencies
 =========
 
-These are the design values. A value measured on the RTL that differs
-replaces the one in this table.
+The block meets every bound in this table.
 
 .. list-table::
    :header-rows: 1
@@ -560,16 +565,22 @@ replaces the one in this table.
    * - Descriptor to the first beat of its packet
      - at least 1 ``clk_sample`` cycle
      - design
-   * - Closing beat of a dropped copy, from the drop to egress
-     - at most 4 × ``FIFO_DEPTH`` + 5 ``clk_sample`` cycles
+   * - Ingress beat that found its FIFO full (the upper beat for DCM) to
+       the closing beat of its copy on egress. That beat reaches the FIFO
+       two cycles after ingress.
+     - at most 4 × ``FIFO_DEPTH`` + 7 ``clk_sample`` cycles
      - design
    * - Counter event or slot state change to a read that shows it
-     - 16 ``clk_fabric`` cycles
+     - at most 16 ``clk_fabric`` cycles
      - design
    * - Configuration write (end of its data phase) to use in the sample
        domain, the last of back-to-back writes included
-     - 10 ``clk_fabric`` cycles
-     - estimate
+     - at most 10 ``clk_fabric`` cycles
+     - design
+   * - ``ing_ready`` rising after a sample reset, or ``rst_fabric_n``
+       rising, to the fabric side's values in use in the sample domain
+     - at most 16 ``clk_fabric`` cycles
+     - design
    * - ``rst_sample_n`` rising to ``ing_ready`` rising, ``test_mode`` = 0
      - third ``clk_sample`` edge after it, or fourth when the synchronizer's
        setup is missed
@@ -670,6 +681,9 @@ below, or the order is free and any outcome listed is correct.
        closing beat has left egress.
    * - A descriptor while the channel holds a pending descriptor
      - The new descriptor is ignored.
+   * - A descriptor in the same cycle as the first beat of the channel's
+       pending copy
+     - Taken, because that copy stops being pending in that cycle.
    * - A descriptor in the same cycle as the previous packet's last beat
      - Both are taken. The last beat keeps the previous copy's scale and slot.
    * - AHB write then read of one register in the next transfer

@@ -214,7 +214,8 @@ and do not overflow.
 
 When a beat finds its FIFO full, the block drops that beat, the rest of the
 copy and the copy's beats still queued, and increments the channel's overflow
-counter once. Dropping the queued beats gives the other copy on the bank pair
+counter once. A FIFO whose head is granted in that cycle has room for the
+arriving beat. Dropping the queued beats gives the other copy on the bank pair
 all the grants, so one copy completes. What a later copy has already combined
 stays in the slot, because it is still valid soft information. A dropped first
 copy retires its slot instead, because the rest of the slot still holds an
