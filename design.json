@@ -38,7 +38,7 @@
       "+test=feedback",
       "+test=sample_reset",
       "+test=fabric_reset",
-      "+test=registers",
+      "+test=registers,snapshot_alignment,reset_configuration",
       "+test=retire",
       "+test=forwarding",
       "+test=protocol",

@@ -594,6 +594,38 @@
     rst_fabric_n = 1'b1;
   endtask
 
+  // Assert both resets between two tests of one run, as at time 0, once the
+  // traffic has drained and the last reads have been checked
+  task automatic restart_domains();
+    wait_idle(20);
+    repeat (40) @(negedge clk_fabric);
+    @(negedge clk_sample);
+    test_mode = 1'b0;
+    rst_sample_n = 1'b0;
+    rst_fabric_n = 1'b0;
+    for (int c = 0; c < 4; c++)
+      jobs[c].delete();
+    $display("[%s] both resets asserted at cycle %0d for the next test", test_name, now_edge());
+  endtask
+
+  // Return at the clk_fabric falling edge that puts the address phase of the next
+  // transfer on the first rising edge at least the given cycles after from_ns
+  task automatic wait_fabric_cycles_after(realtime from_ns, int cycles);
+    @(negedge clk_fabric);
+    while ($realtime + 1.5 * fabric_period < from_ns + cycles * fabric_period)
+      @(negedge clk_fabric);
+  endtask
+
+  function automatic void split_names(string text, ref string names[$]);
+    int start = 0;
+    names.delete();
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text[i] == ",") begin
+        names.push_back(text.substr(start, i - 1));
+        start = i + 1;
+      end
+  endfunction
+
   function automatic void finish_run();
     if (run_done)
       return;

@@ -1337,10 +1337,299 @@
   endtask
 
   // ------------------------------------------------------------------
+  // snapshot alignment: SLOTS and the counters copied in one sample cycle
+
+  function automatic string snapshot_register(int address);
+    return (address == 'h014) ? "SLOTS" : model.register_name(address >> 2);
+  endfunction
+
+  // Give the stages of a round that one read allows: 0 before the first copy,
+  // 1 after it, 2 after the later copy and 3 after the decoder freed the slot.
+  // A free slot after stage 1 can only be the freed one.
+  function automatic bit stage_range(int slot, int address, logic [31:0] value, int base[int], int reached,
+                                     output int low, output int high);
+    int state;
+    int copies;
+    int delta;
+    low = 0;
+    high = 3;
+    if (address == 'h014) begin
+      state = int'(value >> (2 * slot)) & 3;
+      copies = int'(value >> (10 + 3 * slot)) & 7;
+      if (state == 3 || (state == 0 && reached > 0))
+        low = 3;
+      else if (state == 0)
+        low = 0;
+      else if (copies == 1)
+        low = 1;
+      else if (copies == 2 && state == 2)
+        low = 2;
+      else
+        return 0;
+      high = low;
+      return 1;
+    end
+    delta = (int'(value) - base[address]) & 'hffff;
+    if (delta > 1)
+      return 0;
+    case (address)
+      'h040: begin
+        low = delta;
+        high = delta ? 3 : 0;
+      end
+      'h044: begin
+        low = delta ? 2 : 0;
+        high = delta ? 3 : 1;
+      end
+      default: begin
+        low = delta ? 3 : 0;
+        high = delta ? 3 : 2;
+      end
+    endcase
+    return 1;
+  endfunction
+
+  // Read SLOTS and one counter in turn, as back-to-back single transfers. A read
+  // returns the latest snapshot, so it never shows an earlier stage than a read before it.
+  task automatic alternate_reads(string step, int slot, int counter, int base[int], int pairs, int stage,
+                                 ref int reached, ref string reached_by);
+    ahb_t        list[$];
+    logic [31:0] results[$];
+    for (int i = 0; i < pairs; i++) begin
+      list.push_back(ahb_item(0, 'h014, 0));
+      list.push_back(ahb_item(0, counter, 0));
+    end
+    ahb_run(list, results);
+    foreach (results[i]) begin
+      int    low;
+      int    high;
+      string text;
+      text = $sformatf("%s read 0x%0h", snapshot_register(list[i].address), results[i]);
+      if (!stage_range(slot, list[i].address, results[i], base, reached, low, high)) begin
+        bench_error($sformatf("%s: %s, which no stage of the round gives", step, text));
+        continue;
+      end
+      if (high < reached)
+        bench_error($sformatf("%s: %s after %s, so the snapshot copied them in different cycles",
+                              step, text, reached_by));
+      if (low > reached) begin
+        reached = low;
+        reached_by = text;
+      end
+    end
+    if (reached < stage)
+      bench_error($sformatf("%s: not shown by %0d reads, the newest stage shown by %s", step, results.size(),
+                            reached_by));
+  endtask
+
+  task automatic test_snapshot_alignment();
+    int          counters[4];
+    int          base[int];
+    logic [31:0] value;
+
+    counters = '{'h040, 'h044, 'h048, 'h034};
+    start_up();
+    configure(100, 200);
+
+    for (int round = 0; round < 24; round++) begin
+      int     slot;
+      int     packet;
+      int     channel[2];
+      int     first;
+      int     later;
+      bit     by_hash;
+      int     reached;
+      string  reached_by;
+      longint at;
+      job_t   j;
+
+      // Hold the slots below this round's slot with one-beat packets
+      free_all_slots();
+      slot = round % 5;
+      for (int s = 0; s < slot; s++)
+        void'(push_job(3, new_job(150 + s, 1 + s, 11, 0, 16)));
+      wait_idle($urandom_range(40, 4));
+
+      // Take each counter once the shadows have settled
+      repeat (24) @(negedge clk_fabric);
+      foreach (counters[k]) begin
+        reg_read(counters[k], value);
+        base[counters[k]] = int'(value);
+      end
+      reached = 0;
+      reached_by = "no read";
+      packet = 500 + round;
+
+      // Send a first copy: the slot becomes filling and FIRST_COPIES counts
+      channel[0] = $urandom_range(3);
+      at = now_edge() + 6 + $urandom_range(7);
+      j = new_job(packet, 8, 3, 0, 16);
+      j.at_edge = at;
+      first = push_job(channel[0], j);
+      wait_until_edge(at - $urandom_range(3));
+      alternate_reads("first copy", slot, 'h040, base, 16, 1, reached, reached_by);
+      expect_copy(first, slot, 1, "first copy of the round");
+
+      // Send a later copy: the copies go to 2 and LATER_COPIES counts
+      channel[1] = $urandom_range(3);
+      at = now_edge() + 6 + $urandom_range(7);
+      j = new_job(packet, 8, 3, 0, 16);
+      j.at_edge = at;
+      later = push_job(channel[1], j);
+      wait_until_edge(at - $urandom_range(3));
+      alternate_reads("later copy", slot, 'h044, base, 16, 2, reached, reached_by);
+      expect_copy(later, slot, 2, "later copy of the round");
+
+      // Free the slot with a pass, or in odd rounds with a differing hash
+      by_hash = round % 2;
+      at = now_edge() + 6 + $urandom_range(7);
+      schedule_feedback(at, by_hash ? 0 : 1, slot, seen_of(first).tag,
+                        by_hash ? packet_hash(packet) ^ 'h5a5a : 0, 0);
+      wait_until_edge(at - $urandom_range(3));
+      alternate_reads(by_hash ? "false match" : "decode pass", slot, by_hash ? 'h034 : 'h048, base, 16, 3,
+                      reached, reached_by);
+      $display("[snapshot_alignment] round %0d: slot %0d, copies on channels %0d and %0d, freed by %s at cycle %0d",
+               round, slot, channel[0], channel[1], by_hash ? string'("a differing hash") : string'("a pass"), at);
+    end
+    free_all_slots();
+    read_all_registers();
+  endtask
+
+  // ------------------------------------------------------------------
+  // configuration written during a sample reset, and the first snapshot after a reset
+
+  task automatic test_reset_configuration();
+    ahb_t        list[$];
+    logic [31:0] results[$];
+    logic [31:0] value;
+    int          earlier[int];
+    int          bound_reads[2];
+
+    bound_reads = '{'h03c, 'h038};
+    start_up();
+
+    for (int round = 0; round < 6; round++) begin
+      int      hold;
+      int      aged;
+      int      copies[4];
+      int      held;
+      longint  reset_edge;
+      longint  ready_edge;
+      realtime ready_ns;
+
+      // Bring WINDOW 0 and TIMEOUT 0 into use
+      reg_write('h008, 0);
+      reg_write('h00c, 0);
+      wait_config_idle();
+      wait_edges(60);
+
+      // Let one copy age out at once, so that TIMEOUTS and STALE are nonzero before the reset
+      aged = push_job(0, new_job(600 + round, 16, 4, 0, 16));
+      wait_idle();
+      repeat (24) @(negedge clk_fabric);
+      foreach (bound_reads[k]) begin
+        reg_read(bound_reads[k], value);
+        earlier[bound_reads[k]] = int'(value);
+      end
+      if (earlier['h03c] != 1 || earlier['h038] == 0)
+        bench_error($sformatf("round %0d: TIMEOUTS %0d STALE %0d before the reset, expected 1 and nonzero",
+                              round, earlier['h03c], earlier['h038]));
+
+      // Hold the sample domain in reset and write TIMEOUT 32, then WINDOW 16
+      hold = $urandom_range(60, 20);
+      @(negedge clk_sample);
+      rst_sample_n = 1'b0;
+      reset_edge = now_edge();
+      reg_write('h00c, 32);
+      reg_write('h008, 16);
+
+      // Queue a first copy on every channel for the first cycle with ing_ready high
+      for (int c = 0; c < 4; c++)
+        copies[c] = push_job(c, new_job(610 + 4 * round + c, $urandom_range(47, 8), 5, 0, 16));
+      wait_until_edge(reset_edge + hold);
+      rst_sample_n = 1'b1;
+      @(posedge ing_ready);
+      ready_ns = $realtime;
+      ready_edge = now_edge();
+      $display("[reset_configuration] round %0d: sample reset for %0d cycles, ing_ready at cycle %0d", round,
+               hold, ready_edge);
+
+      // Read TIMEOUTS and STALE from 20 clk_fabric cycles after ing_ready rises
+      wait_fabric_cycles_after(ready_ns, 20);
+      list.delete();
+      for (int i = 0; i < 3; i++)
+        foreach (bound_reads[k])
+          list.push_back(ahb_item(0, bound_reads[k], 0));
+      ahb_run(list, results);
+      foreach (results[i])
+        if (results[i] != 0)
+          bench_error($sformatf("round %0d: %s read %0d at %0d clk_fabric cycles after ing_ready rose, %s",
+                                round, snapshot_register(list[i].address), results[i], 20 + i,
+                                $sformatf("expected 0 (%0d before the reset)", earlier[list[i].address])));
+
+      // Check that every first copy is held with one copy and none timed out
+      wait_idle();
+      repeat (24) @(negedge clk_fabric);
+      for (int c = 0; c < 4; c++)
+        expect_copy(copies[c], c, 1, "first copy in the first ready cycle");
+      list.delete();
+      list.push_back(ahb_item(0, 'h014, 0));
+      list.push_back(ahb_item(0, 'h03c, 0));
+      list.push_back(ahb_item(0, 'h040, 0));
+      ahb_run(list, results);
+      held = 0;
+      for (int s = 0; s < 4; s++)
+        if (((results[0] >> (2 * s)) & 3) == 2 && ((results[0] >> (10 + 3 * s)) & 7) == 1)
+          held++;
+      if (held != 4 || ((results[0] >> 8) & 3) != 0)
+        bench_error($sformatf("round %0d: SLOTS read 0x%0h, expected slots 0 to 3 held with one copy", round,
+                              results[0]));
+      if (results[1] != 0 || results[2] != 4)
+        bench_error($sformatf("round %0d: TIMEOUTS %0d FIRST_COPIES %0d after the reset, expected 0 and 4", round,
+                              results[1], results[2]));
+      $display("[reset_configuration] round %0d: SLOTS 0x%0h, TIMEOUTS %0d, FIRST_COPIES %0d", round, results[0],
+               results[1], results[2]);
+      free_all_slots();
+    end
+
+    // Reset the fabric side while the counters are nonzero. From 20 cycles after
+    // the release, reads return the counters again and not the cleared shadows.
+    for (int round = 0; round < 2; round++) begin
+      realtime release_ns;
+      int      hold;
+      repeat (24) @(negedge clk_fabric);
+      reg_read('h040, value);
+      earlier['h040] = int'(value);
+      reg_read('h048, value);
+      earlier['h048] = int'(value);
+      hold = $urandom_range(20, 3);
+      fabric_reset(hold);
+      release_ns = $realtime;
+      $display("[reset_configuration] fabric reset for %0d cycles, FIRST_COPIES %0d PASSES %0d before it", hold,
+               earlier['h040], earlier['h048]);
+      wait_fabric_cycles_after(release_ns, 20);
+      list.delete();
+      for (int i = 0; i < 3; i++) begin
+        list.push_back(ahb_item(0, 'h040, 0));
+        list.push_back(ahb_item(0, 'h048, 0));
+      end
+      ahb_run(list, results);
+      foreach (results[i])
+        if (results[i] != earlier[list[i].address])
+          bench_error($sformatf("%s read %0d at %0d clk_fabric cycles after the fabric reset, expected %0d",
+                                snapshot_register(list[i].address), results[i], 20 + i,
+                                earlier[list[i].address]));
+      wait_config_idle();
+    end
+    read_all_registers();
+  endtask
+
+  // ------------------------------------------------------------------
   // run selection and watchdog
 
   initial begin
-    real limit_us;
+    real   limit_us;
+    string names[$];
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
@@ -1349,20 +1638,30 @@
     void'($urandom(seed));
     $display("[%s] seed %0d, clk_sample %0.2f ns, clk_fabric %0.2f ns", test_name, seed, sample_period,
              fabric_period);
-    case (test_name)
-      "workload":     test_workload();
-      "overflow":     test_overflow();
-      "noslot":       test_noslot();
-      "feedback":     test_feedback();
-      "sample_reset": test_sample_reset();
-      "fabric_reset": test_fabric_reset();
-      "registers":    test_registers();
-      "retire":       test_retire();
-      "forwarding":   test_forwarding();
-      "protocol":     test_protocol();
-      "random":       test_random();
-      default:        bench_error($sformatf("unknown test %s", test_name));
-    endcase
+
+    // run the tests of a comma-separated list in turn
+    split_names(test_name, names);
+    foreach (names[i]) begin
+      if (i > 0)
+        restart_domains();
+      test_name = names[i];
+      case (test_name)
+        "workload":            test_workload();
+        "overflow":            test_overflow();
+        "noslot":              test_noslot();
+        "feedback":            test_feedback();
+        "sample_reset":        test_sample_reset();
+        "fabric_reset":        test_fabric_reset();
+        "registers":           test_registers();
+        "retire":              test_retire();
+        "forwarding":          test_forwarding();
+        "protocol":            test_protocol();
+        "random":              test_random();
+        "snapshot_alignment":  test_snapshot_alignment();
+        "reset_configuration": test_reset_configuration();
+        default:               bench_error($sformatf("unknown test %s", test_name));
+      endcase
+    end
     finish_run();
   end
 
