@@ -293,12 +293,112 @@ proc larger_size {master} {
 # clkbuf_16 on ten nets in one round). Upsizing changes no wire, and repeats.
 set clock_slew_buffered {}
 set clock_slew_count 0
+set clock_cluster_span 300
+set clock_repeater_reach 400
 # Only the first round, on the detailed route, adds clock buffers; the two
 # rounds after it extract and time them. In run 28's first full build a
 # clkbuf_16 that the second and last round put on an SRAM tap net made the
 # SRAM's clock 0.8 ns later, which broke hold by 0.543 ns at ss; with a
 # third round that also timed it, setup still missed by 0.251 ns there.
 set clock_buffers [expr {[file tail $input] eq "12_detail_route.odb"}]
+# Cut clock loads by their median along the longer side until no cluster is
+# wider than span (database units)
+proc clock_clusters {spread span} {
+  set xs [lmap entry $spread {lindex $entry 0}]
+  set ys [lmap entry $spread {lindex $entry 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $spread] == 1 || max($width, $height) <= $span} {
+    return [list $spread]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $spread]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [clock_clusters [lrange $sorted 0 [expr {$half - 1}]] $span] \
+    [clock_clusters [lrange $sorted $half end] $span]]
+}
+
+# Put a clkbuf_16 at x, y (database units) between a clock net and some of its
+# load pins, and return its name
+proc insert_clock_buffer {net pins x y} {
+  global block
+  set dbu [$block getDbUnitsPerMicron]
+  set number [incr ::clock_slew_count]
+  while {[$block findInst clock_slew_buf_$number] ne "NULL"} { set number [incr ::clock_slew_count] }
+  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [get_nets [$net getName]] -load_pins $pins \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name clock_slew_buf_$number -net_name clock_slew_net_$number
+  set new_net [sta::sta_to_db_net [get_nets -of_objects [lindex $pins 0]]]
+  $new_net setSigType CLOCK
+  lappend ::split_nets $net $new_net
+  dict set ::clock_slew_buffered [$new_net getName] 1
+
+  # Return the buffer's name, which insert_buffer may have given a suffix
+  foreach iterm [$new_net getITerms] {
+    if {[$iterm isOutputSignal]} { return [[$iterm getInst] getName] }
+  }
+  error "eco: no driver on the new clock net [$new_net getName]"
+}
+
+# Remove the antenna diodes of the clock nets that the first round will cut
+# into clusters, before the incremental route starts, because they guard
+# wires that are replaced and would pull the new nets back over the old
+# route. The global router kept a pin of a diode removed after the start
+# and crashed in its antenna repair. The round's antenna repair guards the
+# new wires.
+proc remove_clock_diodes {bound} {
+  global block
+  set freed {}
+  set removed 0
+  set nets 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [clock_net_slew $net] <= $bound} continue
+    set driver ""
+    set diodes {}
+    set cells 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[string match sky130_fd_sc_hd__diode_* [[[$iterm getInst] getMaster] getName]]} {
+        lappend diodes [$iterm getInst]
+      } else {
+        incr cells
+      }
+    }
+    if {$driver eq "" || $cells < 2 || ![llength $diodes]} continue
+    set master [[[$driver getInst] getMaster] getName]
+    if {[[[$driver getInst] getMaster] isBlock] || [larger_size $master] ne "" ||
+        [string match sky130_fd_sc_hd__sdlclkp_* $master]} continue
+    foreach diode $diodes {
+      lappend freed [$diode getName]
+      odb::dbInst_destroy $diode
+    }
+    incr removed [llength $diodes]
+    incr nets
+  }
+
+  # Give the freed names to the diodes with the highest numbers. The antenna
+  # repair numbers a new diode by the count of those in the design, and it
+  # crashed on the name of an existing one after the removal.
+  set numbered {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^ANTENNA_(\d+)$} [$inst getName] -> index]} { lappend numbered [list $index $inst] }
+  }
+  set numbered [lsort -integer -decreasing -index 0 $numbered]
+  set free_indices {}
+  foreach name $freed {
+    if {[regexp {^ANTENNA_(\d+)$} $name -> index]} { lappend free_indices $index }
+  }
+  set renamed 0
+  foreach index [lsort -integer -increasing $free_indices] {
+    lassign [lindex $numbered 0] highest inst
+    if {$highest eq "" || $highest <= $index} break
+    $inst rename ANTENNA_$index
+    set numbered [lrange $numbered 1 end]
+    incr renamed
+  }
+  puts "eco: $removed antenna diodes removed from $nets clock nets to be cut, $renamed renamed"
+}
+
 proc repair_clock_slew {bound label} {
   global block
   set dbu [$block getDbUnitsPerMicron]
@@ -337,16 +437,34 @@ proc repair_clock_slew {bound label} {
       continue
     }
     # The driver is at its largest. A single load gets a clkbuf_16 halfway
-    # to it, or beside a gate's output. Several loads are cut in two halves
-    # along the longer side of their spread, each driven by a clkbuf_16 at
-    # its own centre: in run 28's second try, one clkbuf_16 halfway to the
-    # loads left the new nets at 0.78 to 1.10 ns, since the loads themselves
-    # spread over a millimetre.
+    # to it, or beside a gate's output. Several loads are cut into clusters
+    # no wider than clock_cluster_span, each driven by a clkbuf_16 at its
+    # centre, and a cluster further than clock_repeater_reach from the
+    # driver is reached through clkbuf_16 repeaters on the straight line.
+    # Cutting in two halves left SRAM tap 2's nets at up to 1.195 ns on the
+    # extracted wires of the round after, since a half still spanned 1.4 mm.
+    # Leave any antenna diode on the driver's side
+    set diodes {}
+    set cell_loads {}
+    foreach iterm $loads {
+      if {[string match sky130_fd_sc_hd__diode_* [[[$iterm getInst] getMaster] getName]]} {
+        lappend diodes [$iterm getInst]
+      } else {
+        lappend cell_loads $iterm
+      }
+    }
+
+    set loads $cell_loads
+    if {![llength $loads]} {
+      puts [format "eco: clock net %s at %.3f ns drives only diodes, left" [$net getName] $slew]
+      continue
+    }
     set timer_pins {}
     foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
       dict set timer_pins [sta::sta_to_db_pin $pin] $pin
     }
     lassign [$driver getAvgXY] ok driver_x driver_y
+    set chained 0
     if {[llength $loads] == 1 || [string match sky130_fd_sc_hd__sdlclkp_* $master]} {
       if {![string match sky130_fd_sc_hd__sdlclkp_* $master]} {
         lassign [centre $loads] load_x load_y
@@ -360,18 +478,13 @@ proc repair_clock_slew {bound label} {
         lassign [$iterm getAvgXY] ok x y
         lappend spread [list $x $y $iterm]
       }
-      set xs [lmap entry $spread {lindex $entry 0}]
-      set ys [lmap entry $spread {lindex $entry 1}]
-      set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-                      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-      set sorted [lsort -integer -index $axis $spread]
-      set half [expr {[llength $sorted] / 2}]
       set groups {}
-      foreach part [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
-        set iterms [lmap entry $part {lindex $entry 2}]
+      foreach cluster [clock_clusters $spread [expr {$::clock_cluster_span * $dbu}]] {
+        set iterms [lmap entry $cluster {lindex $entry 2}]
         lassign [centre $iterms] x y
         lappend groups [list $x $y $iterms]
       }
+      set chained 1
     }
     dict set ::clock_slew_buffered [$net getName] 1
     foreach group $groups {
@@ -383,18 +496,24 @@ proc repair_clock_slew {bound label} {
         }
         lappend pins [dict get $timer_pins $iterm]
       }
+      set buffer [insert_clock_buffer $net $pins $x $y]
       incr buffered
-      set number [incr ::clock_slew_count]
-      while {[$block findInst clock_slew_buf_$number] ne "NULL"} { set number [incr ::clock_slew_count] }
-      insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [get_nets [$net getName]] -load_pins $pins \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name clock_slew_buf_$number -net_name clock_slew_net_$number
-      set new_net [sta::sta_to_db_net [get_nets -of_objects [lindex $pins 0]]]
-      $new_net setSigType CLOCK
-      lappend ::split_nets $net $new_net
-      dict set ::clock_slew_buffered [$new_net getName] 1
-      puts [format "eco: clock net %s at %.3f ns, %s at its largest, clock_slew_buf_%d takes %d of its loads" \
-        [$net getName] $slew $master $number [llength $iterms]]
+      set repeaters 0
+      if {$chained} {
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        set repeaters [expr {int(ceil(double($distance) / ($::clock_repeater_reach * $dbu))) - 1}]
+        for {set step $repeaters} {$step >= 1} {incr step -1} {
+          set fraction [expr {double($step) / ($repeaters + 1)}]
+          set buffer [insert_clock_buffer $net [get_pins $buffer/A] \
+            [expr {$driver_x + $fraction * ($x - $driver_x)}] [expr {$driver_y + $fraction * ($y - $driver_y)}]]
+          incr buffered
+        }
+      }
+      puts [format "eco: clock net %s at %.3f ns, %s at its largest, a clkbuf_16 takes %d of its loads behind %d repeaters" \
+        [$net getName] $slew $master [llength $iterms] $repeaters]
+    }
+    if {[llength $diodes]} {
+      puts [format "eco: clock net %s keeps %d antenna diodes on its driver's side" [$net getName] [llength $diodes]]
     }
   }
   puts [format "eco: %s, %d clock nets over %.2f ns, %d drivers upsized, %d buffered" $label [llength $over] \
@@ -402,6 +521,10 @@ proc repair_clock_slew {bound label} {
   return [llength $over]
 }
 
+worst_slack -max
+if {$clock_buffers} {
+  remove_clock_diodes 0.7
+}
 global_route -start_incremental
 
 # Take the typical corner's 150 ps limit as 0.23 ns at the slow corner
