@@ -83,11 +83,11 @@ start = "build/flow/final/ruian_scb.odb"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 
 # Budget: 3% of the base's instances, fill, taps and decap aside, rounded
-# down. Run 28's final database holds 76,873 (release 1.0's run 13: 74,583).
+# down. Run 31's final database holds 78,040 (release 1.0's run 13: 74,583).
 [[goal]]
 figure = "eco_cells_touched"
 value = "cells_added + cells_resized + cells_moved"
-max = 2306
+max = 2341
 
 # The revision's own bars must bite: a core net between 0.8 and 1.2 ns fails
 # the revision's transition limit, and the base's 40 ps fails its uncertainty
