@@ -21,24 +21,34 @@ route: cts
 # corners, then transition, setup and hold repair and an incremental route.
 # Only the first round adds clock buffers (flow/eco.tcl), so that two
 # rounds extract and time them.
+# A last round, flow/eco_slew.tcl, then mends the transition of data nets
+# that the third round's hold repair left over the limit.
 ECO_ROUNDS := 13_eco:12_detail_route 14_eco:13_eco 15_eco:14_eco
-ECO_LAST := 15_eco
+ECO_SLEW := 16_eco_slew:15_eco
+ECO_LAST := 16_eco_slew
 
 eco: route
-	for round in $(ECO_ROUNDS); do \
+	for round in $(ECO_ROUNDS) $(ECO_SLEW); do \
 	  output=$${round%%:*}; input=$${round##*:}; \
 	  for corner in $(CORNERS); do \
 	    EXTRACT_DB=$(STAGES)/$$input.odb EXTRACT_CORNER=$$corner EXTRACT_SPEF=$(BUILD)/eco/$$input/$$corner.spef \
 	    $(STAGE) extract_$${input}_$$corner $(BUILD)/eco/$$input/$$corner.spef flow/extract.tcl $(FLOW) $(STAGES)/$$input.odb -- \
 	      $(OPENROAD) flow/extract.tcl || exit 1; \
 	  done; \
-	  ECO_INPUT=$(STAGES)/$$input.odb ECO_OUTPUT=$(STAGES)/$$output.odb ECO_SPEF_DIR=$(BUILD)/eco/$$input \
-	  $(STAGE) $$output $(STAGES)/$$output.odb flow/eco.tcl flow/antenna.tcl flow/clock_balance.tcl $(TIMED) $(STAGES)/$$input.odb \
-	    $(foreach corner,$(CORNERS),$(BUILD)/eco/$$input/$(corner).spef) -- $(OPENROAD) flow/eco.tcl || exit 1; \
+	  if [ $$round = $(ECO_SLEW) ]; then \
+	    ECO_INPUT=$(STAGES)/$$input.odb ECO_OUTPUT=$(STAGES)/$$output.odb ECO_SPEF_DIR=$(BUILD)/eco/$$input \
+	    $(STAGE) $$output $(STAGES)/$$output.odb flow/eco_slew.tcl flow/antenna.tcl $(TIMED) $(STAGES)/$$input.odb \
+	      $(foreach corner,$(CORNERS),$(BUILD)/eco/$$input/$(corner).spef) -- $(OPENROAD) flow/eco_slew.tcl || exit 1; \
+	  else \
+	    ECO_INPUT=$(STAGES)/$$input.odb ECO_OUTPUT=$(STAGES)/$$output.odb ECO_SPEF_DIR=$(BUILD)/eco/$$input \
+	    $(STAGE) $$output $(STAGES)/$$output.odb flow/eco.tcl flow/antenna.tcl flow/clock_balance.tcl $(TIMED) $(STAGES)/$$input.odb \
+	      $(foreach corner,$(CORNERS),$(BUILD)/eco/$$input/$(corner).spef) -- $(OPENROAD) flow/eco.tcl || exit 1; \
+	  fi; \
 	done
 
 # Fill, final checks and the hand-off database, DEF and netlist
 final: eco
+	FINISH_INPUT=$(STAGES)/$(ECO_LAST).odb \
 	$(STAGE) finish $(FINAL)/ruian_scb.odb flow/finish.tcl $(TIMED) $(STAGES)/$(ECO_LAST).odb -- $(OPENROAD) flow/finish.tcl
 
 # Layout, streamed from the final DEF with the SRAM and cell layouts

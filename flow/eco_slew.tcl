@@ -1,0 +1,233 @@
+# Last ECO round on the routed design: transition only, after the last hold
+# repair. The ECO rounds size and split data nets before their hold repair,
+# and a delay cell has no larger size, so a delay cell that a hold repair put
+# ahead of a long wire keeps it: run 31's u_ingress_2/hold9299, a
+# dlygate4sd3_1, drove 290 um to a buf_8 at 1.362 ns in sign-off against the
+# 1.2 ns limit. Here a driver over the bound is upsized where its family has
+# a larger size; otherwise a buf_8 beside it takes the net's loads, so that
+# the delay cell drives only the buffer's input. A buffer adds delay, but an
+# upsized driver can be faster, so setup and hold are reported before and
+# after.
+
+source flow/common.tcl
+source flow/antenna.tcl
+set ::clock_tree_built 1
+set input $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
+set spef_dir $::env(ECO_SPEF_DIR)
+open_stage $input
+set_routing_layers -signal $min_layer-$max_layer -clock met3-$max_layer
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+puts "eco_slew: $input to $output"
+
+foreach corner $corners {
+  read_spef -corner $corner $spef_dir/$corner.spef
+}
+
+proc report_slack {label} {
+  foreach corner {ss_100C_1v60 ff_n40C_1v95} {
+    puts [format "eco_slew: %s, %s setup WNS %.3f ns TNS %.1f ns, hold WHS %.3f ns TNS %.3f ns" $label $corner \
+      [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
+      [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+  }
+}
+
+# The rounds' extraction read run 31's worst net at 1.36 ns, and sign-off at
+# 1.362 ns, so the bound keeps the last ECO round's margin: 1.15 ns against
+# the 1.2 ns limit. Clock nets are the ECO rounds' own (flow/eco.tcl) and are
+# left.
+set bound 1.15
+set_max_transition $bound [current_design]
+
+# The data nets over the bound, by driver pin
+proc violating_drivers {} {
+  tee -quiet -variable text {report_check_types -max_slew -max_capacitance -violators -no_line_splits}
+  set drivers {}
+  set unparsed 0
+  foreach line [split $text "\n"] {
+    if {![regexp {\(VIOLATED\)} $line]} continue
+    if {![regexp {^\s*(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+\(VIOLATED\)$} $line -> name]} {
+      error "eco_slew: unparsed line in the limit report: $line"
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "eco_slew: no pin $name from the limit report"
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {[$net getSigType] eq "CLOCK"} {
+      puts "eco_slew: $name is on the clock net [$net getName], left"
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { dict set drivers [[$iterm getInst] getName] [list $iterm $net] }
+    }
+  }
+  return $drivers
+}
+
+# The smallest larger size of a master's family that repair may use
+proc larger_size {master} {
+  global dont_use
+  if {![regexp {^(.*_)(\d+)$} $master -> family size]} { return "" }
+  set best ""
+  foreach candidate [get_lib_cells */${family}*] {
+    set cell [get_name $candidate]
+    if {![regexp "^[string map {. \\.} $family](\\d+)\$" $cell -> other] || $other <= $size} continue
+    set excluded 0
+    foreach pattern $dont_use {
+      if {[string match $pattern $cell]} { set excluded 1 }
+    }
+    if {$excluded} continue
+    if {$best eq "" || $other < $best_size} {
+      set best $cell
+      set best_size $other
+    }
+  }
+  return $best
+}
+
+report_slack "extracted"
+
+# Note each cell's master and connections, to tell the changed cells
+proc signature {inst} {
+  set pins [[$inst getMaster] getName]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { lappend pins [[$iterm getMTerm] getName]=[$net getName] }
+  }
+  return $pins
+}
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [signature $inst]
+}
+
+global_route -start_incremental
+
+# One pass, each driver once: the timer keeps a buffered net's extracted wire
+# on the driver's side until the next extraction, so it still reads the net
+# over the bound, and a trial with three passes chained three buf_8 behind
+# each delay cell. The finish stage's extraction and sign-off read the
+# result. A buffer of size 8 or more is no weaker than the new buf_8, so its
+# net gets the buf_8 halfway to its loads instead, as in flow/eco.tcl.
+set drivers [violating_drivers]
+puts "eco_slew: [dict size $drivers] drivers of data nets over $bound ns"
+set upsized 0
+set buffered 0
+set left 0
+dict for {name record} $drivers {
+  lassign $record driver net
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock]} {
+    puts "eco_slew: $name is a macro, its net [$net getName] is left"
+    incr left
+    continue
+  }
+  set larger [larger_size $master]
+  if {$larger ne ""} {
+    $inst swapMaster [[ord::get_db] findMaster $larger]
+    puts "eco_slew: $name upsized from $master to $larger"
+    incr upsized
+    continue
+  }
+  lassign [$driver getAvgXY] ok x y
+  set where "beside it"
+  if {[regexp {^sky130_fd_sc_hd__(?:clk)?buf_(\d+)$} $master -> size] && $size >= 8} {
+    set load_x 0
+    set load_y 0
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [$iterm getAvgXY] ok lx ly
+      incr load_x $lx
+      incr load_y $ly
+      incr loads
+    }
+    set x [expr {($x + $load_x / $loads) / 2}]
+    set y [expr {($y + $load_y / $loads) / 2}]
+    set where "halfway to its loads"
+  }
+  incr buffered
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [get_nets [$net getName]] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name eco_slew_buf_$buffered -net_name eco_slew_net_$buffered
+  puts [format "eco_slew: %s (%s) drives %s, buffered %s at (%.1f, %.1f)" $name $master [$net getName] \
+    $where [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+puts "eco_slew: $upsized drivers upsized, $buffered nets buffered, $left left"
+
+report_slack "after the transition repair"
+
+# Legalise only the new and resized cells: the rest are locked meanwhile
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [signature $inst]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+puts "eco_slew: [llength $changed] cells added, resized or reconnected"
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $place_padding -right $place_padding
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Take up the wires of every net on a changed cell, so that the router
+# connects their pins again
+set nets {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set nets [$net getName] $net
+  }
+}
+dict for {name net} $nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco_slew: [dict size $nets] nets to route again"
+connect_supplies
+file mkdir $build/reports
+global_route -end_incremental -congestion_report_file $build/reports/eco_slew_congestion.rpt
+
+set violations $build/reports/eco_slew_drc.rpt
+set route_args [list -output_drc $violations -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+
+# Antennas on the rerouted nets, as in detailed routing
+set rounds 0
+set antenna_report $build/reports/eco_slew_antennas.txt
+while {[check_antennas -report_file $antenna_report] && $rounds < 4} {
+  incr rounds
+  puts "eco_slew: antenna round $rounds"
+  if {![repair_antennas sky130_fd_sc_hd__diode_2]} {
+    if {![add_diodes_at_violations $antenna_report]} break
+    detailed_placement
+  }
+  connect_supplies
+  detailed_route {*}$route_args
+}
+
+set markers 0
+if {[file exists $violations]} {
+  set report [open $violations]
+  foreach line [split [read $report] "\n"] {
+    if {[string match "violation type:*" [string trim $line]]} { incr markers }
+  }
+  close $report
+}
+puts "eco_slew: $markers routing violations, places in $violations"
+
+connect_supplies
+save_stage $output
