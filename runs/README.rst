@@ -3,7 +3,7 @@ Runs
 
 Each row is one run of the flow on the RTL at the commit named. Setup is at
 ss_100C_1v60 and hold at ff_n40C_1v95, both with ideal clocks up to
-placement, and from the sign-off command's extraction for runs 7 to 11, 13 to 17, 22, 27 to 29 and 31. Runs 19 and 21
+placement, and from the sign-off command's extraction for runs 7 to 11, 13 to 17, 22, 27 to 29, 31 and 32. Runs 19 and 21
 are timed at global route on the router's wires. Runs 14 to 17
 are the ECO revision, whose hold is timed with 60 ps of uncertainty. Synthesis runs
 are timed without wires, placement runs with placement parasitics. Area is the
@@ -58,7 +58,7 @@ run what                           RTL     stage reached             WNS ns     
 28  run 27 with clock nets split   58ebf74 GDS, sign-off FAIL        -0.009      -0.009      +0.010      0          0 (deck)   652,965 (cells)
     under 0.7 ns, three ECO                (slack, electrical,
     rounds                                 record)
-29  run 28, last ECO round sizes  58ebf74 GDS; sign-off slack and  +0.089      0.0         +0.010      0          not run    not measured
+29  run 28, last ECO round sizes   58ebf74 GDS; sign-off slack and   +0.089      0.0         +0.010      0          not run    not measured
     to 1.15 ns, pads a port-fed            electrical only: pass
     gate
 30  register-crossing mend, back   17e2dc6 second ECO round read 3   +0.093      0.0         +0.050      0          0 (router) not measured
@@ -66,6 +66,8 @@ run what                           RTL     stage reached             WNS ns     
                                            stopped
 31  run 30, clock nets cut into    17e2dc6 GDS, sign-off FAIL        +0.059      0.0         +0.040      0          0 (deck)   660,475
     clusters with repeaters                (electrical)                                                                        (cells)
+32  run 31, delay cells' nets      17e2dc6 GDS, sign-off PASS        +0.059      0.0         +0.040      0          0 (deck)   660,505
+    buffered in a last ECO round                                                                                               (cells)
 === ============================== ======= ========================= =========== =========== =========== ========== ========== ===============
 
 Records
@@ -113,11 +115,14 @@ Records
   sign-off run on run 28, and ``power_recovery_run29_signoff.txt``, the
   slack and electrical checks on run 29; run 28's layout and clock tree pictures are
   ``doc/images/layout_run28.png`` and ``doc/images/clock_tree_run28.png``.
-* ``register_crossings.rst``: runs 30 and 31, the register-crossing mend
-  on the layout and the clock nets cut into clusters, with
-  ``register_crossings_signoff.txt``, the sign-off run on run 31; run 31's
-  layout and clock tree pictures are ``doc/images/layout_run31.png`` and
-  ``doc/images/clock_tree_run31.png``.
+* ``register_crossings.rst``: runs 30 to 32, the register-crossing mend
+  on the layout, the clock nets cut into clusters and the last ECO round for
+  the delay cells' nets, with ``register_crossings_signoff.txt``, the
+  sign-off run on run 31, and ``register_crossings_run32_signoff.txt``, the
+  sign-off runs on run 32; run 31's layout and clock tree pictures are
+  ``doc/images/layout_run31.png`` and ``doc/images/clock_tree_run31.png``,
+  and run 32's layout picture is ``doc/images/layout_run32.png`` (its clock
+  tree is run 31's).
 * ``backend_first_pass.rst``: the back end brought up on run 5.
 * ``backend_second_pass.rst``: a second pass on run 5 with split clock leaves
   and port buffers, which fixed clock-pin slew but broke port skew and hold;

@@ -1,5 +1,5 @@
-Register crossings, runs 30 and 31
-==================================
+Register crossings, runs 30 to 32
+=================================
 
 The RTL of commit 17e2dc6 mends two faults of the register crossings. A
 snapshot now takes the seven counters that the slot manager feeds with the
@@ -97,7 +97,7 @@ goals among them. The transition check failed on one net:
 put behind the port buffer ``input246``, and it drives the buf_8
 ``u_ingress_2/eco_split_29422`` 290 um to the east. Each ECO round sizes data
 nets before its hold repair, so nothing sizes a delay cell's output after
-it. The miss stands in ``signoff/pending``.
+it. Run 32 mends it.
 
 =================== ================ ================
 figure              run 28           run 31
@@ -118,3 +118,89 @@ the SRAMs aside. The scan shift simulation (eight chains on the final
 netlist), the reset X check and the hand-off views' check (``make handoff``
 and ``make check-views REVISION=base``) pass on run 31. The clock report, the
 ECO report and the ECO revision were not run on it.
+
+Run 32: a last ECO round for the delay cells' nets
+--------------------------------------------------
+
+The base ECO's third round splits each data net over its bound whose driver
+has no larger size with a buf_8 halfway to its loads, and only then repairs
+hold. The delay cells that the first two rounds' hold repair placed have no
+larger size, so in run 31 two of them, split halfway in the third round,
+still drove about 290 um each: the extraction of the third round's database
+read ``u_ingress_2/hold9299`` at 1.36 ns and ``hold9302`` at 1.35 ns, where
+sign-off read 1.362 ns.
+
+``flow/eco_slew.tcl`` is a fourth base ECO stage, ``16_eco_slew``, on the
+extraction of the third round's database (``make eco``). It takes the data
+nets over 1.15 ns, upsizes a driver whose family has a larger size, and puts
+a buf_8 beside a driver that has none, so that the delay cell drives only the
+buffer's input (a buffer of size 8 or more gets its buf_8 halfway to the
+loads instead). It runs one pass: a first try with three passes read the two
+nets over the bound again after each buffer, because the timer keeps the
+extracted wire on the driver's side until the next extraction, and chained
+three buf_8 behind each delay cell. That try was stopped during its detailed
+route and not used.
+
+Run 32 is the flow of commit e13d414 on the RTL of commit 17e2dc6, built at 8
+threads from run 31's database of the third ECO round (the stages before it
+kept, since their inputs did not change). The stage buffered the two delay
+cells' nets and nothing else, in 328 s:
+
+.. code-block:: text
+
+   eco_slew: 2 drivers of data nets over 1.15 ns
+   eco_slew: u_ingress_2/hold9299 (sky130_fd_sc_hd__dlygate4sd3_1) drives u_ingress_2/eco_split_net_29413, buffered beside it at (580.7, 983.4)
+   eco_slew: hold9302 (sky130_fd_sc_hd__dlygate4sd3_1) drives eco_split_net_39414, buffered beside it at (783.6, 852.9)
+   eco_slew: 0 drivers upsized, 2 nets buffered, 0 left
+   eco_slew: 0 routing violations, places in build/flow/reports/eco_slew_drc.rpt
+
+The stage's database was written by a version of the script whose only
+differences are comments and a log line that read the buffered nets back
+(1.362 ns, the timer's stale reading); the committed script, run again on the
+same input in another folder, wrote a database with the same SHA-256.
+
+``signoff run signoff/ruian_scb.toml --record --out build/signoff_full`` on
+run 32 (excerpt in ``register_crossings_run32_signoff.txt``) gave SIGNOFF
+PASS: 29 checks passed, none failed. The transition check now passes at
+every corner and in both modes. The figures are run 31's but for the two
+buffers:
+
+=================== ================ ================
+figure              run 31           run 32
+=================== ================ ================
+setup at ss         +0.059 ns        +0.059 ns
+hold at ff          +0.040 ns        +0.040 ns
+core-net transition 1.362 ns, failed passed
+power at tt         182.78 mW        182.79 mW
+logic power         78.29 mW         78.29 mW
+cell area           660,475 um2      660,505 um2
+instances           78,040           78,042
+IR drop             0.66%            0.66%
+clock-pin slew, tt  148.1 ps         148.1 ps
+port skew, ss       0.336 ns         0.336 ns
+=================== ================ ================
+
+Instances are counted by the own count of the final database, fill, taps and
+decap aside: 2,979 clock buffers, 9,275 antenna diodes and 1,607
+dlygate4sd3_1, as in run 31. The clock nets are run 31's, since the last
+stage leaves clock nets alone. On run 32 the scan shift simulation (eight
+chains on the final netlist), the reset X check, the hand-off views and
+their check (``make handoff``, ``make check-views REVISION=base``: pins, and
+32 figures at each corner within 0.005 ns), the clock report and the ECO
+report pass. The clock report's summary:
+
+.. code-block:: text
+
+   clock      sinks     corner         count      min     mean      max   spread
+   clk_sample registers ss_100C_1v60    8565    7.389    7.825    8.477    1.088
+   clk_sample registers ff_n40C_1v95    8565    2.616    2.724    3.056    0.440
+   clk_sample sram      ss_100C_1v60      20    7.495    7.859    8.114    0.618
+   clk_sample sram      ff_n40C_1v95      20    2.542    2.732    2.824    0.282
+   clk_fabric registers ss_100C_1v60     294    2.880    2.999    3.077    0.197
+   clk_fabric registers ff_n40C_1v95     294    0.963    1.054    1.125    0.162
+
+The ECO report on the sign-off run's parasitics flags what the ECO revision
+must mend against its own limits: 3,717 pins on 621 nets over 0.8 ns (worst
+1.140 ns), no clock net over 0.8 ns (worst clock pin 0.682 ns), and no hold
+endpoint failing at 60 ps of uncertainty (worst +0.009 ns). Its 621 flagged
+instances are 0.80% of 78,042, within the budget of 2,341.

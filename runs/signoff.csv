@@ -1,16 +1,16 @@
 name,figure,value
 ruian_scb,bench_beats_per_cycle,4
 ruian_scb,bench_max_latency_cycles,7
-ruian_scb,cell_area_um2,660475
+ruian_scb,cell_area_um2,660505
 ruian_scb,core_area_um2,7.22935e+06
 ruian_scb,die_area_um2,7.31271e+06
 ruian_scb,excepted_endpoints,3696
 ruian_scb,exceptions,14
 ruian_scb,hold_slack_ns,0.039745
-ruian_scb,logic_power_mw,78.2903
+ruian_scb,logic_power_mw,78.2933
 ruian_scb,max_delays_ns,12.5
 ruian_scb,period_ns,12.5
-ruian_scb,power_mw,182.783
+ruian_scb,power_mw,182.786
 ruian_scb,setup_slack_ns,0.058634
 ruian_scb,synth_cells,58035
 ruian_scb,timed_endpoints,40777

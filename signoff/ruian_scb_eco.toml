@@ -83,7 +83,7 @@ start = "build/flow/final/ruian_scb.odb"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 
 # Budget: 3% of the base's instances, fill, taps and decap aside, rounded
-# down. Run 31's final database holds 78,040 (release 1.0's run 13: 74,583).
+# down. Run 32's final database holds 78,042 (release 1.0's run 13: 74,583).
 [[goal]]
 figure = "eco_cells_touched"
 value = "cells_added + cells_resized + cells_moved"
