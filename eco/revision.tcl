@@ -177,7 +177,12 @@ foreach pass {1 2 3 4} {
 # at its pin. A net driven by a buf_16 with several loads is cut into a west
 # and an east half, each driven by a buf_16 at its own centre: run 15's single
 # buf_8 halfway along such a fanout trunk drove the same loads as before and
-# left them at 1.37 ns. Any other net gets a buf_8 halfway to its loads, since
+# left them at 1.37 ns. Where the loads lie further from the buf_16 than they
+# spread, the wire is a trunk to one cluster, and halves at their centres
+# would leave the buf_16 driving the whole trunk twice (run 33's first
+# build: net5151, 1.9 mm from wire5160 to two loads 60 um apart, read
+# 1.02 ns at the halves' inputs); such a net gets one buf_16 halfway to the
+# loads' centre. Any other net gets a buf_8 halfway to its loads, since
 # halves behind a register or gate left two long wires on a weak driver
 # (run 16). The next round's extraction times the new wires.
 set dbu [$block getDbUnitsPerMicron]
@@ -228,6 +233,15 @@ dict for {name record} [limit_drivers] {
   if {[llength $loads] == 1 || ![regexp {^sky130_fd_sc_hd__(buf|clkbuf)_16$} [[[$driver getInst] getMaster] getName]]} {
     lassign [centre_of $loads] x y
     add_split $net sky130_fd_sc_hd__buf_8 [expr {($driver_x + $x) / 2}] [expr {($driver_y + $y) / 2}] {}
+    continue
+  }
+  lassign [centre_of $loads] x y
+  set xs [lmap iterm $loads {lindex [$iterm getAvgXY] 1}]
+  set ys [lmap iterm $loads {lindex [$iterm getAvgXY] 2}]
+  set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {abs($x - $driver_x) + abs($y - $driver_y) > $spread} {
+    add_split $net sky130_fd_sc_hd__buf_16 [expr {($driver_x + $x) / 2}] [expr {($driver_y + $y) / 2}] {}
     continue
   }
 
