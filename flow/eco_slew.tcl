@@ -7,7 +7,9 @@
 # a larger size; otherwise a buf_8 beside it takes the net's loads, so that
 # the delay cell drives only the buffer's input. A buffer adds delay, but an
 # upsized driver can be faster, so setup and hold are reported before and
-# after.
+# after. The ECO revision runs it after its third round too, against its own
+# limits (eco/revision.mk): that round's hold repair can likewise leave a
+# delay cell on a long wire.
 
 source flow/common.tcl
 source flow/antenna.tcl
@@ -16,6 +18,11 @@ set input $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)
 set spef_dir $::env(ECO_SPEF_DIR)
 open_stage $input
+# The ECO revision adds its own limits (eco/revision.sdc)
+if {[info exists ::env(ECO_SDC)]} {
+  read_sdc $::env(ECO_SDC)
+}
+set reports [expr {[info exists ::env(ECO_REPORTS)] ? $::env(ECO_REPORTS) : "$build/reports"}]
 set_routing_layers -signal $min_layer-$max_layer -clock met3-$max_layer
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -35,9 +42,10 @@ proc report_slack {label} {
 
 # The rounds' extraction read run 31's worst net at 1.36 ns, and sign-off at
 # 1.362 ns, so the bound keeps the last ECO round's margin: 1.15 ns against
-# the 1.2 ns limit. Clock nets are the ECO rounds' own (flow/eco.tcl) and are
+# the base's 1.2 ns limit, and 0.77 ns against the ECO revision's 0.8 ns
+# (ECO_SLEW_BOUND). Clock nets are the ECO rounds' own (flow/eco.tcl) and are
 # left.
-set bound 1.15
+set bound [expr {[info exists ::env(ECO_SLEW_BOUND)] ? $::env(ECO_SLEW_BOUND) : 1.15}]
 set_max_transition $bound [current_design]
 
 # The data nets over the bound, by driver pin
@@ -125,7 +133,14 @@ dict for {name record} $drivers {
     incr left
     continue
   }
-  set larger [larger_size $master]
+  # A cell with a pin on a clock net keeps its size: a larger register
+  # loaded its clock leaf past the clock-pin slew limit (run 14)
+  set clocked 0
+  foreach iterm [$inst getITerms] {
+    set pin_net [$iterm getNet]
+    if {$pin_net ne "NULL" && [$pin_net getSigType] eq "CLOCK"} { set clocked 1 }
+  }
+  set larger [expr {$clocked ? "" : [larger_size $master]}]
   if {$larger ne ""} {
     $inst swapMaster [[ord::get_db] findMaster $larger]
     puts "eco_slew: $name upsized from $master to $larger"
@@ -198,16 +213,16 @@ dict for {name net} $nets {
 }
 puts "eco_slew: [dict size $nets] nets to route again"
 connect_supplies
-file mkdir $build/reports
-global_route -end_incremental -congestion_report_file $build/reports/eco_slew_congestion.rpt
+file mkdir $reports
+global_route -end_incremental -congestion_report_file $reports/eco_slew_congestion.rpt
 
-set violations $build/reports/eco_slew_drc.rpt
+set violations $reports/eco_slew_drc.rpt
 set route_args [list -output_drc $violations -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
 
 # Antennas on the rerouted nets, as in detailed routing
 set rounds 0
-set antenna_report $build/reports/eco_slew_antennas.txt
+set antenna_report $reports/eco_slew_antennas.txt
 while {[check_antennas -report_file $antenna_report] && $rounds < 4} {
   incr rounds
   puts "eco_slew: antenna round $rounds"
