@@ -113,65 +113,80 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# One pass, each driver once: the timer keeps a buffered net's extracted wire
-# on the driver's side until the next extraction, so it still reads the net
-# over the bound, and a trial with three passes chained three buf_8 behind
-# each delay cell. The finish stage's extraction and sign-off read the
-# result. A buffer of size 8 or more is no weaker than the new buf_8, so its
-# net gets the buf_8 halfway to its loads instead, as in flow/eco.tcl.
-set drivers [violating_drivers]
-puts "eco_slew: [dict size $drivers] drivers of data nets over $bound ns"
+# Up to four passes, since an upsized cell loads the net ahead of it more (the
+# revision's first build of this round left a nand4 driver at 0.88 ns behind
+# the nand4 that it had upsized). A driver is buffered once: the timer keeps a
+# buffered net's extracted wire on the driver's side until the next
+# extraction, so it still reads the net over the bound, and a trial that
+# buffered again in each pass chained three buf_8 behind each delay cell.
+# The finish stage's extraction and sign-off read the result. A buffer of
+# size 8 or more is no weaker than the new buf_8, so its net gets the buf_8
+# halfway to its loads instead, as in flow/eco.tcl.
 set upsized 0
 set buffered 0
 set left 0
-dict for {name record} $drivers {
-  lassign $record driver net
-  set inst [$driver getInst]
-  set master [[$inst getMaster] getName]
-  if {[[$inst getMaster] isBlock]} {
-    puts "eco_slew: $name is a macro, its net [$net getName] is left"
-    incr left
-    continue
+set buffered_drivers {}
+foreach pass {1 2 3 4} {
+  set drivers [violating_drivers]
+  foreach name [dict keys $drivers] {
+    if {[dict exists $buffered_drivers $name]} { dict unset drivers $name }
   }
-  # A cell with a pin on a clock net keeps its size: a larger register
-  # loaded its clock leaf past the clock-pin slew limit (run 14)
-  set clocked 0
-  foreach iterm [$inst getITerms] {
-    set pin_net [$iterm getNet]
-    if {$pin_net ne "NULL" && [$pin_net getSigType] eq "CLOCK"} { set clocked 1 }
-  }
-  set larger [expr {$clocked ? "" : [larger_size $master]}]
-  if {$larger ne ""} {
-    $inst swapMaster [[ord::get_db] findMaster $larger]
-    puts "eco_slew: $name upsized from $master to $larger"
-    incr upsized
-    continue
-  }
-  lassign [$driver getAvgXY] ok x y
-  set where "beside it"
-  if {[regexp {^sky130_fd_sc_hd__(?:clk)?buf_(\d+)$} $master -> size] && $size >= 8} {
-    set load_x 0
-    set load_y 0
-    set loads 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      lassign [$iterm getAvgXY] ok lx ly
-      incr load_x $lx
-      incr load_y $ly
-      incr loads
+  puts "eco_slew: pass $pass, [dict size $drivers] drivers of data nets over $bound ns"
+  if {![dict size $drivers]} break
+  dict for {name record} $drivers {
+    lassign $record driver net
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock]} {
+      puts "eco_slew: $name is a macro, its net [$net getName] is left"
+      incr left
+      continue
     }
-    set x [expr {($x + $load_x / $loads) / 2}]
-    set y [expr {($y + $load_y / $loads) / 2}]
-    set where "halfway to its loads"
+    # A cell with a pin on a clock net keeps its size: a larger register
+    # loaded its clock leaf past the clock-pin slew limit (run 14)
+    set clocked 0
+    foreach iterm [$inst getITerms] {
+      set pin_net [$iterm getNet]
+      if {$pin_net ne "NULL" && [$pin_net getSigType] eq "CLOCK"} { set clocked 1 }
+    }
+    set larger [expr {$clocked ? "" : [larger_size $master]}]
+    if {$larger ne ""} {
+      $inst swapMaster [[ord::get_db] findMaster $larger]
+      puts "eco_slew: $name upsized from $master to $larger"
+      incr upsized
+      continue
+    }
+    lassign [$driver getAvgXY] ok x y
+    set where "beside it"
+    if {[regexp {^sky130_fd_sc_hd__(?:clk)?buf_(\d+)$} $master -> size] && $size >= 8} {
+      set load_x 0
+      set load_y 0
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [$iterm getAvgXY] ok lx ly
+        incr load_x $lx
+        incr load_y $ly
+        incr loads
+      }
+      set x [expr {($x + $load_x / $loads) / 2}]
+      set y [expr {($y + $load_y / $loads) / 2}]
+      set where "halfway to its loads"
+    }
+    incr buffered
+    dict set buffered_drivers $name 1
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [get_nets [$net getName]] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_slew_buf_$buffered -net_name eco_slew_net_$buffered
+    puts [format "eco_slew: %s (%s) drives %s, buffered %s at (%.1f, %.1f)" $name $master [$net getName] \
+      $where [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   }
-  incr buffered
-  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [get_nets [$net getName]] \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name eco_slew_buf_$buffered -net_name eco_slew_net_$buffered
-  puts [format "eco_slew: %s (%s) drives %s, buffered %s at (%.1f, %.1f)" $name $master [$net getName] \
-    $where [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
-puts "eco_slew: $upsized drivers upsized, $buffered nets buffered, $left left"
+set over 0
+foreach name [dict keys [violating_drivers]] {
+  if {![dict exists $buffered_drivers $name]} { incr over }
+}
+puts "eco_slew: $upsized drivers upsized, $buffered nets buffered, $left left; $over other drivers still over $bound ns"
 
 report_slack "after the transition repair"
 
