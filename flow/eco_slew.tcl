@@ -113,15 +113,48 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# Centre of some pins, in database units
+proc load_centre {iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] ok x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+# Put a buffer at x, y (database units) on a net, ahead of the given load
+# pins or of all of them
+proc insert_slew_buffer {net cell x y pins label} {
+  global block dbu
+  set number [incr ::slew_buffer_count]
+  while {[$block findInst eco_slew_buf_$number] ne "NULL"} { set number [incr ::slew_buffer_count] }
+  set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  if {[llength $pins]} {
+    insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -load_pins $pins -location $location \
+      -buffer_name eco_slew_buf_$number -net_name eco_slew_net_$number
+  } else {
+    insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -location $location \
+      -buffer_name eco_slew_buf_$number -net_name eco_slew_net_$number
+  }
+  puts [format "eco_slew: %s drives %s, %s at (%.1f, %.1f)" $label [$net getName] $cell {*}$location]
+}
+set slew_buffer_count 0
+
 # Up to four passes, since an upsized cell loads the net ahead of it more (the
 # revision's first build of this round left a nand4 driver at 0.88 ns behind
 # the nand4 that it had upsized). A driver is buffered once: the timer keeps a
 # buffered net's extracted wire on the driver's side until the next
 # extraction, so it still reads the net over the bound, and a trial that
 # buffered again in each pass chained three buf_8 behind each delay cell.
-# The finish stage's extraction and sign-off read the result. A buffer of
-# size 8 or more is no weaker than the new buf_8, so its net gets the buf_8
-# halfway to its loads instead, as in flow/eco.tcl.
+# The finish stage's extraction and sign-off read the result. A driver that
+# is a buffer of size 8 or more gets buf_16s, as the ECO revision's rounds
+# give it (eco/revision.tcl): one halfway to a trunk's cluster, or one at the
+# centre of each half of spread loads. A buf_8 halfway, as first written,
+# drove a clkbuf_16's 14 fanout buffers, spread over 0.7 x 0.4 mm, at
+# 0.892 ns in sign-off against the revision's 0.8 ns (run 33, fourth try).
 set upsized 0
 set buffered 0
 set left 0
@@ -157,29 +190,48 @@ foreach pass {1 2 3 4} {
       continue
     }
     lassign [$driver getAvgXY] ok x y
-    set where "beside it"
-    if {[regexp {^sky130_fd_sc_hd__(?:clk)?buf_(\d+)$} $master -> size] && $size >= 8} {
-      set load_x 0
-      set load_y 0
-      set loads 0
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        lassign [$iterm getAvgXY] ok lx ly
-        incr load_x $lx
-        incr load_y $ly
-        incr loads
-      }
-      set x [expr {($x + $load_x / $loads) / 2}]
-      set y [expr {($y + $load_y / $loads) / 2}]
-      set where "halfway to its loads"
-    }
     incr buffered
     dict set buffered_drivers $name 1
-    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [get_nets [$net getName]] \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name eco_slew_buf_$buffered -net_name eco_slew_net_$buffered
-    puts [format "eco_slew: %s (%s) drives %s, buffered %s at (%.1f, %.1f)" $name $master [$net getName] \
-      $where [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    if {![regexp {^sky130_fd_sc_hd__(?:clk)?buf_(\d+)$} $master -> size] || $size < 8} {
+      insert_slew_buffer $net sky130_fd_sc_hd__buf_8 $x $y {} "$name ($master), beside it"
+      continue
+    }
+    # A buffer of size 8 or more: the loads of a trunk to one cluster get a
+    # buf_16 halfway, spread loads a buf_16 at the centre of each half
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} { lappend loads $iterm }
+    }
+    lassign [load_centre $loads] centre_x centre_y
+    set xs [lmap iterm $loads {lindex [$iterm getAvgXY] 1}]
+    set ys [lmap iterm $loads {lindex [$iterm getAvgXY] 2}]
+    set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $loads] == 1 || abs($centre_x - $x) + abs($centre_y - $y) > $spread} {
+      insert_slew_buffer $net sky130_fd_sc_hd__buf_16 [expr {($x + $centre_x) / 2}] [expr {($y + $centre_y) / 2}] {} \
+        "$name ($master), halfway to its loads"
+      continue
+    }
+    set timer_pins {}
+    foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]]] {
+      dict set timer_pins [string map {\\ ""} [get_full_name $pin]] $pin
+    }
+    set sorted [lsort -integer -index 1 [lmap iterm $loads {list $iterm [lindex [$iterm getAvgXY] 1]}]]
+    set half [expr {[llength $sorted] / 2}]
+    foreach group [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+      set iterms [lmap pair $group {lindex $pair 0}]
+      set pins {}
+      foreach iterm $iterms {
+        set pin_name [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {![dict exists $timer_pins $pin_name]} {
+          error "eco_slew: no timer pin for $pin_name on [$net getName]"
+        }
+        lappend pins [dict get $timer_pins $pin_name]
+      }
+      lassign [load_centre $iterms] half_x half_y
+      insert_slew_buffer $net sky130_fd_sc_hd__buf_16 $half_x $half_y $pins \
+        "$name ($master), [llength $pins] of its loads at their centre"
+    }
   }
 }
 set over 0
