@@ -54,11 +54,16 @@ foreach net [$block getNets] {
   if {$driver eq "" || ![regexp {^sky130_fd_sc_hd__buf_(\d+)$} [[$driver getMaster] getName] -> size] || $size < 4} continue
   lappend candidates [list [net_slew $net] $net $driver]
 }
+# Every smaller size is tried, slowest nets first: on run 33, whose last ECO
+# round took every data net under 0.77 ns, none of the 200 slowest nets
+# landed in the window with buf_1 or buf_2 alone
 set chosen ""
-foreach candidate [lrange [lsort -real -decreasing -index 0 $candidates] 0 199] {
+foreach candidate [lsort -real -decreasing -index 0 $candidates] {
   lassign $candidate length net driver
   set original [$driver getMaster]
-  foreach size {1 2} {
+  regexp {_(\d+)$} [$original getName] -> original_size
+  foreach size {1 2 4 6 8 12} {
+    if {$size >= $original_size} break
     $driver swapMaster [$db findMaster sky130_fd_sc_hd__buf_$size]
     set slew [net_slew $net]
     if {$slew >= 0.85 && $slew <= 1.1} {
