@@ -3,9 +3,9 @@ Runs
 
 Each row is one run of the flow on the RTL at the commit named. Setup is at
 ss_100C_1v60 and hold at ff_n40C_1v95, both with ideal clocks up to
-placement, and from the sign-off command's extraction for runs 7 to 11, 13 to 17, 22, 27 to 29, 31 and 32. Runs 19 and 21
+placement, and from the sign-off command's extraction for runs 7 to 11, 13 to 17, 22, 27 to 29 and 31 to 33. Runs 19 and 21
 are timed at global route on the router's wires. Runs 14 to 17
-are the ECO revision, whose hold is timed with 60 ps of uncertainty. Synthesis runs
+and 33 are the ECO revision, whose hold is timed with 60 ps of uncertainty. Synthesis runs
 are timed without wires, placement runs with placement parasitics. Area is the
 design area of cells, taps and SRAMs unless the row says otherwise.
 
@@ -68,6 +68,9 @@ run what                           RTL     stage reached             WNS ns     
     clusters with repeaters                (electrical)                                                                        (cells)
 32  run 31, delay cells' nets      17e2dc6 GDS, sign-off PASS        +0.059      0.0         +0.040      0          0 (deck)   660,505
     buffered in a last ECO round                                                                                               (cells)
+33  ECO revision on run 32, a      17e2dc6 GDS, sign-off PASS        +0.097      0.0         +0.018      0          0 (deck)   671,276
+    last round after its hold              (fifth try)                                       (60 ps)                           (cells)
+    repair
 === ============================== ======= ========================= =========== =========== =========== ========== ========== ===============
 
 Records
@@ -115,11 +118,12 @@ Records
   sign-off run on run 28, and ``power_recovery_run29_signoff.txt``, the
   slack and electrical checks on run 29; run 28's layout and clock tree pictures are
   ``doc/images/layout_run28.png`` and ``doc/images/clock_tree_run28.png``.
-* ``register_crossings.rst``: runs 30 to 32, the register-crossing mend
-  on the layout, the clock nets cut into clusters and the last ECO round for
-  the delay cells' nets, with ``register_crossings_signoff.txt``, the
-  sign-off run on run 31, and ``register_crossings_run32_signoff.txt``, the
-  sign-off runs on run 32; run 31's layout and clock tree pictures are
+* ``register_crossings.rst``: runs 30 to 33, the register-crossing mend
+  on the layout, the clock nets cut into clusters, the last ECO round for
+  the delay cells' nets and the ECO revision on run 32, with
+  ``register_crossings_signoff.txt``, the sign-off run on run 31, and
+  ``register_crossings_run32_signoff.txt``, the sign-off runs on runs 32 and
+  33; run 33's changes are pictured in ``doc/images/eco_changes_run33.png``; run 31's layout and clock tree pictures are
   ``doc/images/layout_run31.png`` and ``doc/images/clock_tree_run31.png``,
   and run 32's layout picture is ``doc/images/layout_run32.png`` (its clock
   tree is run 31's).

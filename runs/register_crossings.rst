@@ -156,8 +156,11 @@ cells' nets and nothing else, in 328 s:
 
 The stage's database was written by a version of the script whose only
 differences are comments and a log line that read the buffered nets back
-(1.362 ns, the timer's stale reading); the committed script, run again on the
-same input in another folder, wrote a database with the same SHA-256.
+(1.362 ns, the timer's stale reading). The script of e13d414, run again on
+the same input in another folder, wrote a database with the same SHA-256,
+and so did the later scripts of 36f683f and b2de03e (made for the ECO
+revision, run 33), each run as the flow's stage; the finish stage and
+everything after it were therefore kept.
 
 ``signoff run signoff/ruian_scb.toml --record --out build/signoff_full`` on
 run 32 (excerpt in ``register_crossings_run32_signoff.txt``) gave SIGNOFF
@@ -204,3 +207,120 @@ must mend against its own limits: 3,717 pins on 621 nets over 0.8 ns (worst
 1.140 ns), no clock net over 0.8 ns (worst clock pin 0.682 ns), and no hold
 endpoint failing at 60 ps of uncertainty (worst +0.009 ns). Its 621 flagged
 instances are 0.80% of 78,042, within the budget of 2,341.
+
+Run 33: the ECO revision on run 32
+----------------------------------
+
+Run 33 is the ECO revision built on run 32's final database with ``make
+eco-revision-gds`` at 8 threads, its first round on the parasitics of run
+32's sign-off run. It took five tries.
+
+First try, the ECO script as it stood at commit 0b297fc. The three rounds
+took 1,462, 654 and 593 s. ``signoff run signoff/ruian_scb_eco.toml --only
+electrical,slack`` on its final database passed slack (setup +0.120 ns,
+hold +0.039 ns at 60 ps of uncertainty) and failed the revision's 0.8 ns
+transition on four pins of two nets:
+
+.. code-block:: text
+
+   fail slew/func/ss_100C_1v60: 4 pins over; worst eco_split_510038/A 1.334 ns (at most 0.8), eco_split_410037/A 1.333 ns (at most 0.8)
+
+Both were buf_16 nets that the third round cut into halves, each half with a
+buf_16 at its own centre. ``net5151`` ran 1.9 mm from ``wire5160`` at (3312,
+691) to two loads 60 um apart near (1860, 1150), so each half's buffer sat at
+its one load and the buf_16 still drove the whole trunk, twice. Commit
+531bd44 gives such a net, whose loads lie further from the driver than they
+spread, one buf_16 halfway to the loads' centre.
+
+Second try, the script of 531bd44: rounds of 1,300, 654 and 596 s. The
+finish stage's extraction read ``hold10011`` at 2.19 ns: a dlygate4sd3_1
+that the third round's hold repair (an endpoint at +0.039 ns against its
+0.040 ns margin) put halfway along a net of about 1.1 mm, so that it drove
+about 570 um and the ten antenna diodes that the round's antenna repair then
+added. No round after the third extracts its nets. This try was not signed
+off.
+
+Third try, commit 36f683f: the revision runs ``flow/eco_slew.tcl`` as a
+fourth round on the extraction of its third round, with its own SDC and a
+bound of 0.77 ns, and a cell with a pin on a clock net keeps its size. The
+three rounds' inputs had not changed, so they were kept. The fourth round
+found 203 drivers of data nets over 0.77 ns, most of them between 0.77 and
+0.8 ns, since the rounds size against 0.8 ns itself, and in its one pass
+upsized 112 and buffered 91 (``hold10011`` among them), in 653 s. The finish
+stage's extraction then read 18 pins over 0.8 ns, on nets ahead of cells
+that the pass had upsized: ``u_slot_manager/_09465_`` at 0.94 ns ahead of
+an xor2 made xor2_4, ``u_egress_3/_0827_`` at 0.88 ns ahead of a nand4_4,
+and a register's net at 0.83 ns. Upsizing changes no wire, so the timer's
+reading after it holds; commit b2de03e lets the round read its violators
+again, up to four passes, and leaves a driver that got a buffer out of the
+later passes, since its reading is stale until the next extraction. This
+try was not signed off.
+
+Fourth try, commit b2de03e: the same round with up to four passes. Pass 2
+found 4 drivers (three upsized, one buffered), pass 3 none: 115 drivers
+upsized and 92 nets buffered, 299 cells changed. ``signoff run
+signoff/ruian_scb_eco.toml --record --out build/signoff_eco`` passed every
+check that ended before it was stopped (slack, frozen, antenna, placement,
+bench and 12 more) and failed the transition on one net:
+
+.. code-block:: text
+
+   fail slew/func/ss_100C_1v60: 16 pins over; worst fanout_55862/A 0.8918 ns (at most 0.8), fanout_56863/A 0.8906 ns (at most 0.8)
+
+The round had given the clkbuf_16 ``fanout_80887``, whose 14 fanout buffers
+spread over 0.7 x 0.4 mm, one buf_8 halfway to their centre, which then drove
+nearly all of the wire with half the strength. Commit 3d75a3b gives a driver
+that is a buffer of size 8 or more buf_16s, as the revision's rounds do: one
+halfway to a trunk's cluster, or one at the centre of each half of spread
+loads. The run was stopped after the failure, before it wrote its record.
+
+Fifth try, commit 3d75a3b: the fourth round upsized 115 drivers and
+buffered 92 nets, the clkbuf_16's fanout net now with a buf_16 at the centre
+of each half of its loads; it changed 313 cells. The finish stage's nominal
+extraction read no net over 0.83 ns, and the ECO report on sign-off's
+parasitics flags nothing against the revision's limits (worst clock pin
+0.681 ns, worst hold +0.018 ns at 60 ps). The first full ``signoff run
+signoff/ruian_scb_eco.toml --record`` on it passed 30 checks, electrical,
+slack, frozen, LVS and DRC among them, and stopped on the project's own
+fault build:
+
+.. code-block:: text
+
+   ERROR faults       1 of 2 items passed, 856 s
+           error eco_slow_net: the fault's build failed, which is no catch (...): Error: eco_slow_net.tcl, 74 fault: no net found whose transition lands between 0.85 and 1.1 ns
+
+``tests/faults/eco_slow_net.tcl`` shrank the driver of one of the 200
+slowest buffer-driven nets to buf_1 or buf_2, and on this revision none
+landed between 0.85 and 1.1 ns. It now tries every smaller size on every
+such net, slowest first, and on run 33 picks ``net4294`` (``wire4303``,
+buf_12 made buf_8) at 1.052 ns, in about a minute. The second full
+run, with the script of commit 4457438 (``register_crossings_run32_signoff.txt``),
+gave SIGNOFF PASS with 31 checks passed, both faults among them, and wrote
+the revision's figures to ``runs/signoff.csv``.
+
+=========================== ================== ==================
+figure                      run 32, base       run 33, ECO
+=========================== ================== ==================
+setup at ss                 +0.059 ns          +0.097 ns
+hold at ff                  +0.040 ns (40 ps)  +0.018 ns (60 ps)
+core-net transition limit   1.2 ns, passed     0.8 ns, passed
+nets over 0.8 ns            621 (3,717 pins)   0
+power at tt                 182.79 mW          183.23 mW
+logic power                 78.29 mW           78.73 mW
+cell area                   660,505 um2        671,276 um2
+instances                   78,042             78,726
+clock-pin slew, tt          148.1 ps           148.3 ps
+port skew, ss               0.336 ns           0.327 ns
+IR drop                     0.66%              0.66%
+=========================== ================== ==================
+
+``make eco-compare`` passes: macros and power grid unchanged, 684 instances
+added, 448 resized and 200 moved, 1,142 touched (each once) against the
+budget of 2,341, and hold buffers 2.66% of the cell area. The sign-off
+command's budget goal counts 1,247 (cells added, resized and moved summed).
+The scan shift simulation on the revision's netlist, the clock report and
+the hand-off views' check (``make handoff REVISION=eco``, ``make
+check-views REVISION=eco``: pins, and 32 figures at each corner within
+0.005 ns) pass. ``doc/images/eco_changes_run33.png`` marks the changed
+cells (``scripts/eco_picture.py``): added red, resized blue, moved alone
+green.
