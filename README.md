@@ -40,6 +40,7 @@ come from run 13 (runs/base_closure.rst) and from its ECO revision, run 17
 | core-net transition | 1.2 ns (base), 0.8 ns (ECO) | passed at 1.2 ns | passed at 0.8 ns | passed; ECO passed at 0.8 ns | signoff electrical |
 | clock nets for the ECO revision | none over 0.8 ns, since its tree is frozen | none over 0.8 ns (worst clock pin 0.682 ns at ss) | tree unchanged, worst clock pin 0.681 ns | none over 0.8 ns on run 13 | make eco-report |
 | ECO instances added, resized or moved | at most 3% of the base's instances, fill and taps aside | budget 2,341 of 78,042 | 1,247 of 2,341 (sign-off goal; the own comparison counts 1,142 instances, each once) | 571 of 2,237 | scripts/eco_compare.tcl |
+| hold buffers | under 8% of cell area (ECO revision) | not measured: the target is the ECO revision's | 2.66% | 0.37%; ECO 0.36% | scripts/eco_compare.tcl |
 | throughput, sustained workload | 4.0 beats per cycle | 4.000 | 4.000 (bench passed, same RTL) | 4.000 | signoff bench, test=workload |
 | latency, ingress to egress | at most 7 cycles | 7 | 7 (bench passed, same RTL) | 7 | signoff bench, test=workload |
 | placed cells | planned 35,000, corrected to the measured size | 78,042 in the final layout, fill, taps and decap aside, 9,275 of them antenna diodes | 78,726 (684 added) | 74,583; ECO 74,841 | doc/spec.rst (Size and power), own count |
